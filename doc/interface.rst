@@ -1,0 +1,250 @@
+cmp_lane interface
+==================
+
+This document gives what is seen at the ports of cmp_lane and at its ring
+registers. Together with the line format, the dictionary rules and the reset
+table of the specification it is enough to build a testbench from.
+
+All data ports use valid/ready handshakes. A transfer takes place at a rising
+edge of the port's clock when valid and ready are both high. A sender keeps
+valid and its data stable until the transfer. Ready may rise and fall at any
+edge, within the rules below.
+
+Ports
+-----
+
+Host write port, west edge, core_clk:
+
+=================  =====  =====  ==============================================
+port               dir    bits   function
+=================  =====  =====  ==============================================
+host_wr_valid      in     1      beat valid
+host_wr_ready      out    1      beat accepted at this edge when valid
+host_wr_data       in     128    words 4b+3..4b of beat b, word 4b+j in 32j+31..32j
+host_wr_tag        in     16     line tag, taken from the first beat
+host_wr_last       in     1      set on the fourth beat of a line
+=================  =====  =====  ==============================================
+
+Host read port, west edge, core_clk:
+
+=================  =====  =====  ==============================================
+port               dir    bits   function
+=================  =====  =====  ==============================================
+host_rd_valid      out    1      beat valid
+host_rd_ready      in     1      beat taken at this edge when valid
+host_rd_data       out    128    words 4b+3..4b of beat b
+host_rd_tag        out    16     tag of the memory read line
+host_rd_last       out    1      set on the fourth beat
+host_rd_poison     out    1      set on every beat of a poisoned line
+=================  =====  =====  ==============================================
+
+Memory write port, east edge, mc_clk:
+
+=================  =====  =====  ==============================================
+port               dir    bits   function
+=================  =====  =====  ==============================================
+mc_wr_valid        out    1      beat valid
+mc_wr_ready        in     1      beat taken at this mc_clk edge when valid
+mc_wr_data         out    256    line bits of this beat
+mc_wr_tag          out    16     line tag
+mc_wr_last         out    1      last beat of the line
+=================  =====  =====  ==============================================
+
+Memory read port, east edge, mc_clk:
+
+=================  =====  =====  ==============================================
+port               dir    bits   function
+=================  =====  =====  ==============================================
+mc_rd_valid        in     1      beat valid
+mc_rd_ready        out    1      beat accepted at this mc_clk edge when valid
+mc_rd_data         in     256    the beat as it was written
+mc_rd_tag          in     16     line tag, taken from the first beat
+mc_rd_last         in     1      last beat of the line
+mc_rd_raw          in     1      the raw flag of the line's metadata record
+=================  =====  =====  ==============================================
+
+Metadata ports, north edge, meta_clk:
+
+=================  =====  =====  ==============================================
+port               dir    bits   function
+=================  =====  =====  ==============================================
+meta_out_valid     out    1      record valid
+meta_out_ready     in     1      record taken at this meta_clk edge when valid
+meta_out_data      out    64     metadata record
+meta_in_valid      in     1      free event valid
+meta_in_ready      out    1      free event accepted at this edge when valid
+meta_in_data       in     64     free event
+=================  =====  =====  ==============================================
+
+Ring, north edge, ring_clk:
+
+=================  =====  =====  ==============================================
+port               dir    bits   function
+=================  =====  =====  ==============================================
+ring_clk           in     1      ring clock, 100 MHz, asynchronous
+ring_in            in     8      ring bytes from the previous lane
+ring_out           out    8      ring bytes to the next lane
+=================  =====  =====  ==============================================
+
+Clocks, resets and test, south edge; phase flags beside their ports:
+
+=================  =====  =====  ==============================================
+port               dir    bits   function
+=================  =====  =====  ==============================================
+core_clk           in     1      core clock, 1.0 GHz
+scan_clk           in     1      scan shift clock, 100 MHz
+por_rst_n          in     1      power-on reset, synchronous to core_clk
+core_rst_n         in     1      core_clk domain reset, asynchronous
+mc_rst_n           in     1      mc_clk domain reset, asynchronous
+meta_rst_n         in     1      meta_clk domain reset, asynchronous
+ring_rst_n         in     1      ring_clk domain reset, asynchronous
+scan_en            in     1      scan shift enable
+test_mode          in     1      test mode: scan clocks, gates open, resets
+                                 bypassed
+scan_in            in     8      scan chain inputs
+scan_out           out    8      scan chain outputs
+phase_mc           out    1      high in the core_clk cycle that ends with an
+                                 mc_clk edge (east edge)
+phase_meta         out    1      high in the core_clk cycle that ends with a
+                                 meta_clk edge (north edge)
+=================  =====  =====  ==============================================
+
+Every input is driven by BUFx4_ASAP7_75t_R, and every output sees 10 fF.
+
+Port rules
+----------
+
+Host write
+~~~~~~~~~~
+
+A line is four beats. host_if counts beats itself, so the beat after three
+accepted beats is always the first of a new line. host_wr_tag is taken from
+the first beat. A beat whose host_wr_last differs from "this is the fourth
+beat" is counted in FRAME_ERRORS and otherwise accepted as usual.
+host_wr_ready falls only before a first beat: once a line's first beat is
+taken, its other three are accepted as soon as they are valid, unless a
+core_clk domain reset intervenes. After such a reset the host starts again
+with the first beat of a line.
+
+Memory write
+~~~~~~~~~~~~
+
+Lines leave in the order in which their first host beats were accepted. A line
+is one beat (mc_wr_last set) or two. mc_wr_valid stays low while the record
+hold is full. The memory controller must discard a partly received line when
+mc_rst_n is asserted, since cmp_lane drops the line and never sends its rest.
+Its metadata record leaves on meta_out after the line's last beat was taken.
+
+Memory read
+~~~~~~~~~~~
+
+The memory controller returns a line exactly as it was written, with the raw
+flag of its record on mc_rd_raw and the same number of beats. A line has one
+or two beats, and mc_if ends a line after its second beat whatever
+mc_rd_last says. mc_rd_ready falls only between lines. Each read line gives
+four host beats, in the order of the memory reads. After a core_clk domain
+reset cuts a read line, mc_if accepts and discards the rest of that line.
+
+Metadata records and free events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Metadata record on meta_out_data:
+
+=========  ===============================================================
+bits       field
+=========  ===============================================================
+15..0      line tag
+23..16     dictionary version in the line's header
+24         raw flag: the line is stored as plain data
+25         set for a line of two beats
+35..26     line size in bits: 40 plus the fields, or 512 for a raw line
+63..36     zero
+=========  ===============================================================
+
+Free event on meta_in_data:
+
+=========  ===============================================================
+bits       field
+=========  ===============================================================
+7..0       version from the freed line's record
+8          raw flag from the freed line's record
+63..9      ignored
+=========  ===============================================================
+
+Records leave in the order in which their lines' last beats were taken. The
+memory controller sends a line's free event only after every read of that
+line has been accepted on the memory read port. The tracker relies on this
+rule, and an install may overwrite the dictionary of a line that is freed
+early.
+
+Register ring
+-------------
+
+The lanes of the expander are chained ring_out to ring_in. Each lane passes
+every byte on with one ring_clk cycle of delay. The idle byte is 0x00. A
+frame is six bytes:
+
+====  ===================================================================
+byte  contents
+====  ===================================================================
+0     bit 7 set (frame start), bit 6 set for a write, bits 5..0 hop count
+1     register number
+2..5  data, least significant byte first
+====  ===================================================================
+
+A lane that receives a frame with hop count 0 is its target. Every lane passes
+the frame on with the hop count decremented (modulo 64). The target of a write
+loads the register after byte 5. The target of a read replaces bytes 2 to 5
+with the register value as they pass. A start byte is looked for only where a
+frame may begin, so data bytes are never taken for a start. Frames may follow
+each other without idle bytes.
+
+Registers:
+
+======  ============  ======  =========================================
+number  name          access  contents
+======  ============  ======  =========================================
+0       ID            RO      0x434D0001
+1       CTRL          RW      bit 0 sample_enable, reset value 1
+2       INSTALL       RW      write bit 0 = 1 to request an install;
+                              reads bit 0 = request pending
+3       STATUS        RO      bits 7..0 cur, 9..8 slot valid,
+                              10 request pending, 11 sampler_ready,
+                              12 fill flag
+4       LIVE0         RO      live count of slot 0, 32 bits
+5       LIVE1         RO      live count of slot 1, 32 bits
+6       FREE_ERRORS   RW      free events in error, 16 bits, saturating;
+                              a write clears it
+7       FRAME_ERRORS  RW      host write framing errors, 16 bits,
+                              saturating; a write clears it
+======  ============  ======  =========================================
+
+Other numbers read zero and ignore writes. Status values are copies in the
+ring_clk domain, refreshed by a request and acknowledge loop, and a read
+returns a value at most 1 us old. Writes reach their domain within 1 us.
+
+Where requests meet
+-------------------
+
+==========================================  ===============================
+case                                        outcome
+==========================================  ===============================
+install write and encode read of one copy   cannot meet: the write path is
+                                            empty while the copies are
+                                            filled
+install write and decode read of one bank   cannot meet: a bank write takes
+                                            a cycle in which the unpacker
+                                            starts no line
+sampler update and install read of a table  cannot meet: the sampler is
+                                            frozen, and drops samples, for
+                                            the whole install
+tracker increment and decrement of one      both apply, the count is
+count in one cycle                          unchanged
+FREE_ERRORS or FRAME_ERRORS cleared in the  the clear applies first, the
+cycle its event counts                      count is 1
+ring write of INSTALL while a request is    merged into the pending request
+pending
+free event and record of one line in one    both apply
+cycle
+two frames for one register back to back    applied in order
+==========================================  ===============================

@@ -1,0 +1,403 @@
+cmp_lane specification
+======================
+
+cmp_lane is one of the four inline compression lanes of a CXL memory expander.
+Write lines of 64 bytes arrive from the host side, are compressed against a
+512-entry dictionary and leave toward the memory controller as one or two
+256-bit beats. Read lines come back from the memory controller, are expanded
+and go out to the host. A background sampler builds the next dictionary
+version, and a tracker holds each install until no stored line still needs the
+dictionary slot that the install would overwrite. Each direction sustains one
+line every 4 core_clk cycles, which is 16 GB/s per lane at 1.0 GHz.
+
+The block is built flat as one level, ``cmp_lane``, in ASAP7 at 1.0 GHz
+(SS, 0.63 V, 100 C). The ports and the ring registers are specified in the
+interface document. This document gives the function, the units, the clocks
+and resets, the floorplan and the budgets behind them.
+
+Line format
+-----------
+
+Every 32-bit word of a line gets a 2-bit code.
+
+======  ============  ==========  ===========================================
+code    name          field bits  field contents
+======  ============  ==========  ===========================================
+0       zero          0           none, the word is zero
+1       index         9           dictionary index
+2       delta         17          index in bits 8..0, signed delta in 16..9
+3       raw           32          the word itself
+======  ============  ==========  ===========================================
+
+A dictionary index is the bucket in bits 8..3 and the way in bits 2..0. The
+bucket of a word ``w`` is one fixed function of its bits 31 to 8::
+
+    bucket(w) = w[31:26] ^ w[25:20] ^ w[19:14] ^ w[13:8]
+
+The encoder, the sampler and the reference model all use it.
+
+A compressed line is a bit string. Bits 31..0 hold the sixteen codes, word k
+in bits 2k+1..2k, and bits 39..32 hold the dictionary version. The payload
+fields follow at bit 40 in word order, each with its least significant bit
+first, so the field of word k starts at 40 plus the sizes of words 0 to k-1.
+Bits past the last field are zero. The size of a line is 40 plus the sum of
+its field sizes, at most 552 bits.
+
+- A line of at most 256 bits leaves as one beat, line bits 255..0.
+- A line of 257 to 512 bits leaves as two beats, bits 255..0 then 511..256.
+- A longer line is stored raw: two beats of plain data, words 0 to 7 in the
+  first beat and words 8 to 15 in the second, word k in bits 32k+31..32k of
+  its beat. Its metadata record has the raw flag set, and the memory
+  controller returns that flag as ``mc_rd_raw``.
+
+Encoding a word
+---------------
+
+A word is compared only with the entries of its own bucket. The encoder reads
+the bucket's row, which holds ways 0 to 7, and searches ways 0 to
+CANDIDATES-1.
+
+1. A zero word gets the zero code.
+2. With no valid dictionary version (after power-on, before the first
+   install) every other word is raw.
+3. Otherwise the encoder forms ``d = w - entry`` modulo 2^32 for each searched
+   way and keeps the ways where d, read as a signed number, lies in -128..127.
+   The way with the smallest ``|d|`` wins, the lowest way on a tie. ``d = 0``
+   gives the index code, any other winner the delta code with the low 8 bits
+   of d. With no way in range the word is raw.
+
+A word within delta range of an entry of another bucket therefore goes out
+raw. Decoding adds the delta to the entry modulo 2^32. An entry that holds
+zero is searched like any other, although only a word of bucket 0 can reach
+it. "No valid dictionary version" means that the slot of ``cur`` is not valid
+with version ``cur``, which is true only before the first install.
+
+Some sizes never occur. The largest two-beat line is 507 bits (13 raw words
+and 3 deltas) and the smallest compressed size above 512 is 514 bits, so
+sizes 508 to 513 are impossible.
+
+Units
+-----
+
+========================  =========  ==========================================
+module                    clock      function
+========================  =========  ==========================================
+``cmp_lane``              all        top, wiring only
+``clk_rst``               core_clk   scan clock muxes, divide counter, dividing
+                                     clock gates, phase flags, reset
+                                     synchronizers
+``host_if``               core_clk   host port registers, line sampling for the
+                                     sampler, write credit, read beat output
+``enc_lane`` (x4)         core_clk   bucket hash, encode copy, subtractors,
+                                     compare tree, code and field
+``enc_pack``              core_clk   sizes, offsets, raw decision, bit placement,
+                                     metadata record, line queue
+``mc_if``                 mc_clk     memory port registers, line staging,
+                                     record hold, read framing
+``dec_unpack``            core_clk   header decode, field offsets, extraction
+                                     of four fields a cycle, poison
+``dec_lane`` (x4)         core_clk   decode bank, entry select, delta add
+``dict_install``          core_clk   install sequence, dictionary state,
+                                     decode bank and encode copy writes
+``sampler``               meta_clk   sampled write values, count tables,
+                                     table initialization
+``tracker``               meta_clk   live lines per slot, free event checks
+``meta_if``               meta_clk   metadata port, record queue, free events
+``reg_ring``              ring_clk   daisy-chained register ring, control and
+                                     status registers
+========================  =========  ==========================================
+
+Wrappers keep every macro and special cell behind one module:
+``sram_64x256``, ``sram_256x128``, ``sram_256x64``, ``clk_gate`` (ICG with
+test enable), ``clk_mux``, ``sync_2ff`` and ``rst_sync``. The sizing
+parameter is ``CANDIDATES`` on the top, 6 to 8.
+
+Memories
+--------
+
+=====================  ===============  =========  ==================================
+instance               macro            clock      contents
+=====================  ===============  =========  ==================================
+``u_enc_lane[0..3]``   fakeram7_64x256  core_clk   row b: bucket b of the current
+                                                   version, way i in bits 32i+31..32i
+``u_dec_lane[0..3]``   fakeram_256x128  core_clk   row {slot, bucket, way[2]}: ways
+                                                   4*way[2] to 4*way[2]+3, way[1:0]
+                                                   selects bits 32*way[1:0]+31..
+``u_sampler`` value    fakeram_256x64   meta_clk   row {bucket, way[2:1]}, two values,
+                                                   way[0] selects the half
+``u_sampler`` count    fakeram_256x64   meta_clk   the count of each value, same layout
+=====================  ===============  =========  ==================================
+
+Each decode bank is a full copy of both version slots, so each decode lane
+reads its own word's entry without contention. The encode copies hold only
+the current version. fakeram7_64x256 ships no model, so the wrapper directory
+holds our own model of each macro with the Liberty pin names. All three
+macros have a typical Liberty only, so their paths carry a 10% derate and
+every figure that rests on them is an estimate.
+
+Encode pipeline
+---------------
+
+Cycle 0 is the core_clk edge that accepts the first host beat of a line. Beat
+b carries words 4b to 4b+3, and word 4b+j goes to encode lane j.
+
+======  ======================================================================
+stage   work
+======  ======================================================================
+E0      host input register
+E1      bucket hash, encode copy address and read enable
+E2      encode copy read into the row register
+E3      CANDIDATES 32-bit subtracts, range and zero checks
+E4      compare tree on delta magnitude, way and code
+E5      field and size of four words into the packer
+P1      running offset and placement of the four fields of each beat
+P2      line size, raw decision, record, line into the line queue
+X       line into the mc_clk staging register at an mc_clk edge
+======  ======================================================================
+
+The last beat of a line enters E0 at edge 3, so its words reach P2 at edge 10
+and the staging register at the mc_clk edge at 11 or 12. The first memory
+write beat is then valid for the edge at 12 or 13, against a limit of 14
+cycles. The encode latency figure counts core_clk edges from the edge that
+accepts the first host beat to the first edge at which ``mc_wr_valid`` is
+high.
+
+The pipeline never stalls. Host intake is throttled by a credit count instead:
+``host_wr_ready`` admits the first beat of a line only while the line queue
+has room for it and for every line already inside E0 to P2. Once the first
+beat is taken the other three are always accepted, so intake stops only at a
+line boundary.
+
+Decode pipeline
+---------------
+
+Cycle 0 is the mc_clk edge that accepts the first memory read beat of a line.
+The beat goes through the mc_if read register, a core register, header and
+offset decode, field extraction, the decode bank address and the bank read
+with entry select and delta add into the host output register. The first
+host beat is valid at edge 7 or 8, against a limit of 10. The decode latency
+figure counts core_clk edges from the edge that accepts the first memory beat
+to the first edge at which ``host_rd_valid`` is high.
+
+A two-beat line needs its second beat for host beat 1 and later, so the
+unpacker holds those groups until it has arrived. Memory read intake uses a
+credit count over the host output queue, so the decode path never stalls
+either, and ``mc_rd_ready`` drops only between lines.
+
+A read line goes out to the host with ``host_rd_poison`` set on all four beats
+when
+
+- an index or delta code names a version whose slot is not valid, or a version
+  that is neither slot's version,
+- its header is malformed: the codes give more than 512 bits, or a beat count
+  other than the one received, or
+- it was cut by an mc_clk domain reset between its two beats, or
+- mc_rd_raw is set and the line has one beat.
+
+Bits above the last field are not checked.
+
+The data of a poisoned line is not specified. Lines leave in the order in
+which the memory read port accepted them.
+
+Dictionary versions
+-------------------
+
+Versions are 8 bits wide and count up, wrapping at 255. The slot of version v
+is bit 0 of v. The decode banks hold both slots, and the encode copies hold
+the current version only. The dictionary state is
+
+- the current version ``cur`` (reset to 0),
+- a valid flag and an 8-bit version for each slot (reset to invalid),
+- the install request flag and the fill flag (reset to clear),
+- the live count of each slot in the tracker (reset to 0), and
+- the record hold in mc_if and the record queue in meta_if (reset to empty).
+
+Only por_rst_n resets it. A domain reset leaves it as it is.
+
+After por_rst_n both slots are invalid and the encoder emits only zero and raw
+codes, with version 0 in the header. Such a line decodes without the
+dictionary.
+
+Records and live counts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A line's metadata record travels with the line into the mc_if staging
+register. When the memory write port accepts the line's last beat, the record
+moves into the record hold, and from there into the meta_if record queue at a
+meta_clk edge. The tracker adds one to ``live[version[0]]`` for each record
+without the raw flag in the cycle it enters the queue. The hold and the queue
+are reset by por_rst_n only, so a record whose line is in memory is never
+lost. A domain reset only pauses its delivery. A line in staging whose last
+beat has not been accepted is dropped with its record by an mc_clk domain
+reset.
+
+A free event carries the version and the raw flag of the freed line. The
+tracker ignores a free event with the raw flag. Otherwise it takes one off
+``live[version[0]]`` when the version equals ``cur`` or ``cur - 1`` and that
+count is above zero. Any other free event is counted in FREE_ERRORS and
+otherwise ignored. An increment and a decrement of one count in the same
+cycle leave it unchanged, and the free event is then accepted even from a
+count of zero. A raw free event is ignored whatever its version, and is not an
+error.
+
+A raw line's record carries ``cur`` at encode time as its version, although
+the line has no header. A compressed line counts in ``live`` whether or not
+it used the dictionary, so the lines written before the first install, all
+of version 0, hold the second install until they are freed.
+
+Sampling
+~~~~~~~~
+
+host_if counts the lines it accepts (n, from 0 after a core_clk domain reset).
+Line n is sampled when n is a multiple of 4, and its sampled word is word
+``n[5:2]``. A zero word is not sampled. The sample goes to the sampler when
+CTRL.sample_enable is set. The sampler drops it while its tables are being
+initialized, while it is frozen by an install, or while meta_clk is in reset.
+Samples arrive at most once every 16 core cycles, and the sampler finishes
+each update within 12, so no other sample is ever dropped.
+
+For a sampled word w the sampler reads entry ``e = {bucket(w), w[10:8]}`` of
+both tables, with value V and count C, and writes back
+
+- V = w and C = 1 when C is 0,
+- C = C + 1, saturating at 2^32 - 1, when ``w[31:8] == V[31:8]``,
+- C = C - 1 otherwise.
+
+After por_rst_n the sampler writes zeros into every row of both tables, which
+takes 256 meta_clk cycles. STATUS.sampler_ready is set when it ends, and an
+install waits for it.
+
+Install sequence
+~~~~~~~~~~~~~~~~
+
+An install of version v+1 into slot s = (v+1)[0], where v = ``cur``, is
+requested by writing INSTALL over the ring. A request while one is pending is
+merged with it. The request flag is kept through domain resets.
+
+1. Wait until the sampler is ready and ``live[s]`` is zero.
+2. Hold memory read intake at a line boundary and wait until the decode path
+   is empty. Clear slot s's valid flag and release the reads. From here on no
+   read line can need slot s: every line of its version has been freed, and
+   the memory controller frees a line only after all its reads were accepted.
+3. Freeze the sampler. Write the 128 rows of slot s in all four decode banks,
+   in the order bucket 0 to 63, half 0 then 1. Each row is two value table
+   rows. Each bank write takes one cycle in which the decode lanes read
+   nothing, so the unpacker delays the start of one line by a cycle. The
+   sampler serves one table row a meta_clk cycle, so this phase takes about
+   1,030 core cycles with 128 read bubbles spread over it.
+4. Hold host intake at a line boundary and wait until the write path is empty:
+   no line in E0 to P2, the line queue, mc_if staging or the record hold.
+   Every record of the old version has then entered the record queue and been
+   counted. Set the fill flag.
+5. Hold memory read intake at a line boundary and wait until the decode path
+   is empty. Fill the four encode copies from decode bank 0: two bank reads
+   and one encode write per bucket, about 130 cycles.
+6. Set ``cur`` to v+1 and slot s valid with version v+1, clear the fill flag
+   and the request, release the sampler, host intake and memory reads.
+
+After each install every encode copy equals the new decode slot. The
+sampler's counts are kept, so the next version follows the traffic.
+
+While the fill flag is set, host intake stays held, also through a core_clk
+domain reset. An install cut by a core_clk or meta_clk domain reset restarts
+from step 1. The version switches only at step 6.
+
+Stall lengths: during step 3 the decode path loses one cycle in 8. Steps 4 and
+5 hold host intake for the write path drain plus about 140 cycles, and memory
+reads for the decode path drain plus about 130 cycles. Throughput figures are
+measured outside installs.
+
+Clocks
+------
+
+============  ===================================  =======  =================
+clock         source                               period   sinks
+============  ===================================  =======  =================
+core_clk      pin, through the scan clock mux      1.0 ns   host_if, encode,
+                                                            packer, decode,
+                                                            install, ENC and
+                                                            DEC SRAMs
+mc_clk        core_clk through a dividing ICG      2.0 ns   mc_if
+meta_clk      core_clk through a dividing ICG      4.0 ns   sampler, tracker,
+                                                            meta_if, SMP SRAMs
+ring_clk      pin, through the scan clock mux      10 ns    reg_ring
+scan_clk      pin, shift mode only                 10 ns    every flop
+============  ===================================  =======  =================
+
+Each divided clock is core_clk through an ICG near the clock root, enabled by
+a register on core_clk. The gate passes one core_clk pulse in two (mc_clk) or
+in four (meta_clk), so the generated clocks have the master's rising edges
+and a high time of 500 ps. In shift mode test_mode opens both gates through
+their test enable.
+
+The divide counter and both enables are reset by por_rst_n alone. por_rst_n
+is a synchronous input on core_clk. Call E the core_clk edge at which
+por_rst_n is first sampled high. The first mc_clk edge is the core_clk edge
+E+2, and mc_clk rises at every second edge after it. The first meta_clk edge is
+E+4, and meta_clk rises at every fourth edge after it, so every meta_clk
+rising edge is also an mc_clk rising edge. While por_rst_n is low both
+divided clocks are stopped, so no divided period is ever cut short.
+
+The enable registers are the phase flags. ``phase_mc`` is high in exactly the
+core_clk cycles that end with an mc_clk edge, and ``phase_meta`` in those that
+end with a meta_clk edge. Both go out as ports beside the memory and metadata
+ports, so that a neighbour can check its own divider against this lane's.
+
+Paths between core_clk, mc_clk and meta_clk are timed as one core period, so
+no multicycle path is needed. A transfer between two of these domains takes
+place at an edge of the slower clock. The faster side knows that edge from the
+phase flag and holds its data over it.
+
+ring_clk is asynchronous. Control and status cross between ring_clk and the
+other domains with a request and acknowledge through two-flop synchronizers,
+bounded by set_max_delay with the hold check cut.
+
+Resets
+------
+
+Each domain has its own active-low reset: core_rst_n, mc_rst_n, meta_rst_n and
+ring_rst_n. Each passes a two-flop synchronizer in its domain and acts as a
+synchronous reset, assertion and release alike. Synchronous assertion keeps a
+reset edge from landing inside the setup window of registers that feed
+retained state or an SRAM. test_mode bypasses the synchronizers.
+
+por_rst_n is asserted only while all four domain resets are asserted, and
+they are released at least 16 core cycles after it. That leaves four meta_clk
+edges to reset the meta_clk domain.
+
+=============  =============================================================
+reset          what it does alone
+=============  =============================================================
+core_rst_n     host_wr_ready and host_rd_valid fall. Lines in host_if, the
+               encode lanes and enc_pack are dropped before reaching mc_if, so
+               none has a record yet. Lines in the decode path are dropped,
+               and mc_if discards the rest of a read line that was cut. The
+               install restarts from step 1, and host intake stays held while
+               the fill flag is set. FRAME_ERRORS is cleared. After release
+               the host starts a new line with its first beat.
+mc_rst_n       mc_wr_valid and mc_rd_ready fall. The line in staging is
+               dropped with its record, and the memory controller also resets
+               its write framing. A read line whose first beat reached the
+               core is finished with poison. The record hold is kept.
+meta_rst_n     meta_out_valid and meta_in_ready fall. The sampler abandons an
+               update without writing it, and keeps its tables. The record
+               queue and the live counts are kept. FREE_ERRORS is cleared. An
+               install in steps 1 to 3 restarts from step 1.
+ring_rst_n     ring_out goes idle, the frame parser and the handshakes stop,
+               CTRL returns to its reset value.
+por_rst_n      all of the above, the dictionary state, the divide counter and
+               the sampler's table initialization.
+=============  =============================================================
+
+No port accepts a transfer while the logic behind it is in reset. A domain
+learns of another domain's reset from that domain's synchronized reset, which
+it reads as a status bit.
+
+Test
+----
+
+The modes are func and shift. Every flop is a scan flop, on eight chains
+(``scan_in[7:0]``, ``scan_out[7:0]``), shifted on scan_clk with scan_en and
+test_mode set. A chain that crosses clock domains has a lock-up latch there,
+and no chain ends on a synchronizer's first stage. The scan ports stand in the
+RTL with the outputs tied low until the flow stitches the chains.
