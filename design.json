@@ -24,30 +24,94 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "por_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "por_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "core_rst_n", "active": "low", "sync": false},
-    {"port": "mc_rst_n", "active": "low", "sync": false},
-    {"port": "meta_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "core_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "mc_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "meta_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cmp_lane_tb",
-    "files": ["tb/cmp_lane_tb.sv"],
+    "files": [
+      "tb/cmp_lane_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=format",
+      "+test=install",
+      "+test=core_reset",
+      "+test=mc_reset",
+      "+test=meta_reset",
+      "+test=ring_reset_por",
+      "+test=backpressure",
+      "+test=poison",
+      "+test=tracker",
+      "+test=ring"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/cmp_lane_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_wr_cycles_per_line", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_wr_cycles_per_line",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -141,7 +141,9 @@ Memory read
 The memory controller returns a line exactly as it was written, with the raw
 flag of its record on mc_rd_raw and the same number of beats. A line has one
 or two beats, and mc_if ends a line after its second beat whatever
-mc_rd_last says. mc_rd_ready falls only between lines. Each read line gives
+mc_rd_last says. mc_rd_ready falls only between lines, except that it is
+low while the mc_clk or the core_clk domain is in reset and for up to 12 core
+cycles after, while the reset passes its synchronizers. Each read line gives
 four host beats, in the order of the memory reads. After a core_clk domain
 reset cuts a read line, mc_if accepts and discards the rest of that line.
 

@@ -17,15 +17,24 @@ module tracker (
   output logic [15:0] free_errors
 );
 
+  logic [7:0] known_version;
   logic [7:0] previous_version;
   logic       increment [2];
   logic       decrement [2];
   logic       free_known;
   logic       free_error;
 
+  // The version is taken into meta_clk first, so that the compare and the
+  // count update get a whole meta_clk period instead of one core period.
+  // cur_version only moves at the end of an install, before any line of the
+  // new version exists.
+  always_ff @(posedge clk) begin
+    known_version <= cur_version;
+  end
+
   // EVENT DECODE
-  assign previous_version = cur_version - 8'd1;
-  assign free_known       = free_version == cur_version || free_version == previous_version;
+  assign previous_version = known_version - 8'd1;
+  assign free_known       = free_version == known_version || free_version == previous_version;
 
   // A free event for a count at zero is accepted when a record of the same
   // slot is counted in this cycle, because both events apply together.
