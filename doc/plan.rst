@@ -172,10 +172,12 @@ Decode pipeline
 ---------------
 
 Cycle 0 is the mc_clk edge that accepts the first memory read beat of a line.
-The beat goes through the mc_if read register, a core register, header and
-offset decode, field extraction, the decode bank address and the bank read
-with entry select and delta add into the host output register. The first
-host beat is valid at edge 7 or 8, against a limit of 10. The decode latency
+The beat goes through the mc_if read register, a core register with the
+header, offset decode, field extraction, the decode bank address, the bank
+read with entry select into the base register, and the delta add into the
+host output register. The first host beat is valid at edge 8, against a limit
+of 10. The base register was added after the first placement, where the bank
+read, select and add missed the host queue by 89 ps. The decode latency
 figure counts core_clk edges from the edge that accepts the first memory beat
 to the first edge at which ``host_rd_valid`` is high.
 

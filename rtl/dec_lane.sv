@@ -50,12 +50,21 @@ module dec_lane (
 
   // PIPELINE REGISTERS
   logic        pipe_clk;
+  logic        pipe_valid;
   logic [1:0]  pipe_code;
   logic [31:0] pipe_field;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pipe_valid <= 1'b0;
+    end else begin
+      pipe_valid <= grp_valid;
+    end
+  end
+
   clk_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (grp_valid || !rst_n),
+    .enable      (grp_valid || pipe_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
   );
@@ -69,13 +78,36 @@ module dec_lane (
     pipe_field <= grp_field;
   end
 
-  // ENTRY SELECT AND DELTA ADD
+  // ENTRY SELECT
+  // The selected entry is registered before the delta add, so that the
+  // bank output path ends here. Every code leaves a base and a delta, the
+  // delta zero for all but the delta code, and the add needs no code.
+  logic [31:0] entry;
+  logic [31:0] base;
+  logic [7:0]  delta;
+
+  assign entry = bank_rdata[32*pipe_field[1:0] +: 32];
+
+  always_ff @(posedge pipe_clk) begin
+    if (!rst_n) begin
+      delta <= 8'd0;
+    end else if (pipe_code == 2'd2) begin
+      delta <= pipe_field[16:9];
+    end else begin
+      delta <= 8'd0;
+    end
+    case (pipe_code)
+      2'd0:    base <= 32'd0;
+      2'd3:    base <= pipe_field;
+      default: base <= entry;
+    endcase
+  end
+
+  // DELTA ADD
   // The delta moves the upper 24 bits by at most one, so they are taken
   // from a precomputed increment or decrement after the low byte's carry.
-  // Both carries are written as prefix trees to keep the path behind the
-  // bank output short.
-  logic [31:0] entry;
-  logic [7:0]  delta;
+  // Both carries are written as prefix trees to keep the path to the host
+  // read queue short.
   logic [7:0]  generate_bits [4];
   logic [7:0]  propagate_bits [4];
   logic [7:0]  low_sum;
@@ -84,12 +116,9 @@ module dec_lane (
   logic [23:0] high_down;
   logic [23:0] high_sum;
 
-  assign entry = bank_rdata[32*pipe_field[1:0] +: 32];
-  assign delta = pipe_field[16:9];
-
   always_comb begin
-    generate_bits[0]  = entry[7:0] & delta;
-    propagate_bits[0] = entry[7:0] ^ delta;
+    generate_bits[0]  = base[7:0] & delta;
+    propagate_bits[0] = base[7:0] ^ delta;
     for (int level = 1; level < 4; level++) begin
       for (int i = 0; i < 8; i++) begin
         if (i >= (1 << (level - 1))) begin
@@ -110,14 +139,14 @@ module dec_lane (
 
   always_comb begin
     for (int i = 0; i < 24; i++) begin
-      high_up[i]   = entry[8 + i] ^ ((i == 0) || (&(entry[8 +: 24] | ~(24'hffffff >> (24 - i)))));
-      high_down[i] = entry[8 + i] ^ ((i == 0) || !(|(entry[8 +: 24] & (24'hffffff >> (24 - i)))));
+      high_up[i]   = base[8 + i] ^ ((i == 0) || (&(base[8 +: 24] | ~(24'hffffff >> (24 - i)))));
+      high_down[i] = base[8 + i] ^ ((i == 0) || !(|(base[8 +: 24] & (24'hffffff >> (24 - i)))));
     end
   end
 
   always_comb begin
     if (low_carry == delta[7]) begin
-      high_sum = entry[31:8];
+      high_sum = base[31:8];
     end else if (low_carry) begin
       high_sum = high_up;
     end else begin
@@ -125,13 +154,6 @@ module dec_lane (
     end
   end
 
-  always_comb begin
-    case (pipe_code)
-      2'd0:    word = 32'd0;
-      2'd1:    word = entry;
-      2'd2:    word = {high_sum, low_sum};
-      default: word = pipe_field;
-    endcase
-  end
+  assign word = {high_sum, low_sum};
 
 endmodule

@@ -75,16 +75,15 @@ module dec_unpack (
   logic [255:0] head_data;
   logic         head_first;
   logic         head_last;
-  logic         head_raw;
   logic         head_cut;
   logic         push;
   logic         pop;
+  logic [1:0]   queue_head_next;
 
   assign head_valid = queue_count != 3'd0;
   assign head_data  = queue_data[queue_head];
   assign head_first = head_valid && queue_first[queue_head];
   assign head_last  = queue_last[queue_head];
-  assign head_raw   = queue_raw[queue_head];
   assign head_cut   = queue_cut[queue_head];
 
   // EXTRACTION LINE STATE
@@ -157,29 +156,52 @@ module dec_unpack (
     end
   end
 
+  // HEAD HEADER REGISTER
+  // The header of the entry that is at the queue head after this edge is
+  // copied here, so that the size sums start at a flop and not behind the
+  // 256-bit head select. A raw line's codes are forced to raw on the way in.
+  logic [1:0]   header_code [16];
+  logic [7:0]   header_version;
+  logic         header_raw;
+  logic         header_last;
+  logic         header_from_input;
+  logic [39:0]  header_source;
+  logic         header_source_raw;
+  logic         header_source_last;
+
+  assign queue_head_next    = queue_head + 2'(pop);
+  assign header_from_input  = push && (queue_tail == queue_head_next);
+  assign header_source      = header_from_input ? rdb_data[39:0] : queue_data[queue_head_next][39:0];
+  assign header_source_raw  = header_from_input ? rdb_raw : queue_raw[queue_head_next];
+  assign header_source_last = header_from_input ? in_last : queue_last[queue_head_next];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 16; k++) begin
+      header_code[k] <= header_source_raw ? 2'd3 : header_source[2*k +: 2];
+    end
+    header_version <= header_source[39:32];
+    header_raw     <= header_source_raw;
+    header_last    <= header_source_last;
+  end
+
   // HEADER DECODE
-  logic [1:0]   head_code [16];
   logic [9:0]   level0 [16];
   logic [9:0]   level1 [16];
   logic [9:0]   level2 [16];
   logic [9:0]   level3 [16];
   logic [9:0]   level4 [16];
   logic [8:0]   head_offset [16];
-  logic [7:0]   head_version;
   logic         needs_dict;
   logic         dict_bad;
   logic         malformed;
   logic         head_poison;
-
-  assign head_version = head_data[39:32];
 
   // Inclusive sums of the field sizes, four levels of adders. The header
   // length is folded into word 0.
   always_comb begin
     needs_dict = 1'b0;
     for (int k = 0; k < 16; k++) begin
-      head_code[k] = head_raw ? 2'd3 : head_data[2*k +: 2];
-      case (head_code[k])
+      case (header_code[k])
         2'd0:    level0[k] = 10'd0;
         2'd1:    level0[k] = 10'd9;
         2'd2:    level0[k] = 10'd17;
@@ -188,7 +210,7 @@ module dec_unpack (
       if (k == 0) begin
         level0[k] = level0[k] + 10'd40;
       end
-      needs_dict = needs_dict || (head_code[k] == 2'd1) || (head_code[k] == 2'd2);
+      needs_dict = needs_dict || (header_code[k] == 2'd1) || (header_code[k] == 2'd2);
     end
     for (int k = 0; k < 16; k++) begin
       level1[k] = level0[k] + ((k % 2 == 1) ? level0[k - 1] : 10'd0);
@@ -203,7 +225,7 @@ module dec_unpack (
       level4[k] = level3[k] + ((k >= 8) ? level3[7] : 10'd0);
     end
     for (int k = 0; k < 16; k++) begin
-      if (head_raw) begin
+      if (header_raw) begin
         head_offset[k] = 9'(32 * k);
       end else if (k == 0) begin
         head_offset[k] = 9'd40;
@@ -215,15 +237,15 @@ module dec_unpack (
 
   // A raw line must have two beats, and a compressed line as many as its
   // size asks for.
-  assign dict_bad    = needs_dict && !(slot_valid[head_version[0]] && (slot_version[head_version[0]] == head_version));
-  assign malformed   = head_raw ? head_last : ((level4[15] > 10'd512) || ((level4[15] > 10'd256) == head_last));
+  assign dict_bad    = needs_dict && !(slot_valid[header_version[0]] && (slot_version[header_version[0]] == header_version));
+  assign malformed   = header_raw ? header_last : ((level4[15] > 10'd512) || ((level4[15] > 10'd256) == header_last));
   assign head_poison = malformed || dict_bad;
 
   // EXTRACTION LINE UPDATE
   always_ff @(posedge clk) begin
     if (start) begin
       line_low_data <= head_data;
-      line_slot     <= head_version[0];
+      line_slot     <= header_version[0];
       line_tag      <= queue_tag[queue_head];
     end
     if (high_pop) begin
@@ -232,8 +254,10 @@ module dec_unpack (
       line_high_data <= rdb_data;
     end
     if (start) begin
-      line_code   <= head_code;
-      line_offset <= head_offset;
+      for (int k = 0; k < 16; k++) begin
+        line_code[k]   <= header_code[k];
+        line_offset[k] <= head_offset[k];
+      end
     end else if (issue) begin
       for (int k = 0; k < 12; k++) begin
         line_code[k]   <= line_code[k + 4];
@@ -350,9 +374,32 @@ module dec_unpack (
     end
   end
 
+  // LOOKUP STAGE
+  // Follows the decode lanes' bank read and entry select.
+  logic         lookup_valid;
+  logic         lookup_last;
+  logic         lookup_poison;
+  logic [15:0]  lookup_tag;
+
+  always_ff @(posedge clk) begin
+    lookup_tag <= field_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid  <= 1'b0;
+      lookup_last   <= 1'b0;
+      lookup_poison <= 1'b0;
+    end else begin
+      lookup_valid  <= grp_valid;
+      lookup_last   <= field_last;
+      lookup_poison <= field_poison;
+    end
+  end
+
   // HOST BEAT STAGE
   always_ff @(posedge clk) begin
-    rd_beat_tag <= field_tag;
+    rd_beat_tag <= lookup_tag;
   end
 
   always_ff @(posedge clk) begin
@@ -362,10 +409,10 @@ module dec_unpack (
       rd_beat_poison <= 1'b0;
       dec_idle       <= 1'b0;
     end else begin
-      rd_beat_valid  <= grp_valid;
-      rd_beat_last   <= field_last;
-      rd_beat_poison <= field_poison;
-      dec_idle       <= !rdb_valid && !head_valid && !line_busy && !window_valid && !grp_valid && !rd_beat_valid;
+      rd_beat_valid  <= lookup_valid;
+      rd_beat_last   <= lookup_last;
+      rd_beat_poison <= lookup_poison;
+      dec_idle       <= !rdb_valid && !head_valid && !line_busy && !window_valid && !grp_valid && !lookup_valid && !rd_beat_valid;
     end
   end
 

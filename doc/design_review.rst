@@ -1,0 +1,75 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. A second review of the plan
+followed with six more cases. Each row below is a fault that was shown on a
+concrete case, with the fix taken into the specification and the test or run
+that covers it. Bench runs are named by their plusargs (``test=...``).
+
+First review
+------------
+
+====  ==========================================  ========  ==============================  ==================================
+id    failing case                                severity  fix                             covered by
+====  ==========================================  ========  ==============================  ==================================
+R1    Raw-line frees lowered a live count that    high      Free events carry the raw flag  bench test=tracker: raw frees of
+      raw lines never raised, so an install                 and the tracker ignores raw     the previous version, then an
+      overwrote a slot still in use.                        frees.                          install, lines read back exactly
+R2    The decode slot and the encode copies of    high      Sampler frozen for the whole    bench test=format: check lines hit
+      one version were loaded from the sampler              install, encode copies filled   every entry from every lane after
+      table about 1,024 cycles apart.                       from decode bank 0.             the install, exact beats
+R3    A word in delta range of an entry in        medium    Own-bucket search only, one     reference model tests; bench
+      another bucket was assumed findable.                  bucket function everywhere.     test=format, 497 such words go raw
+R4    Field offsets take up to 371 values, so     medium    Full shifters counted, per-     first synthesis count by unit and
+      packer and unpacker are full shifters.                beat placement at a running     placed timing, in runs/
+                                                            offset.
+R5    Lines written before the first install      high      Both slots invalid after        bench test=format (lines before the
+      used unloaded SRAM contents.                          power-on, only zero and raw     install exact), check-xprop
+                                                            codes until the first install.
+R6    A domain reset cleared the dictionary       high      Dictionary state reset by       bench test=core_reset (reset during
+      state that stored lines depend on.                    por_rst_n only, an install cut  the fill and mid-install),
+                                                            by a reset restarts.            test=meta_reset (live lines)
+R7    A line and its record crossed separately,   high      The record travels with the     bench test=mc_reset and
+      so a reset could deliver one without the              line into mc_if.                test=core_reset, records and lines
+      other.                                                                                one for one
+R8    A read of the last old-version line could   high      The install waits until the     bench test=install, host_rd_ready
+      be overtaken by its free event.                       decode path holds no line of    held low on the last old line
+                                                            that slot.
+R9    A divider reset in mid-traffic cut a        medium    por_rst_n only while all        reset-order assertion in every bench
+      meta_clk period short.                                domain resets are asserted.     run, check-divider
+R10   A flop divider and a second scan mux put    high      Dividing ICGs near the root,    clock report after the clock tree
+      the divided roots 110 to 150 ps late.                 one scan mux at the core root.  (not yet run, open)
+R11   An install had no decode-bank cycles, and   medium    One read bubble per bank row    bench test=install, install in
+      filling the encode copies from the                    write, encode copies from bank  mid-traffic, stalls of 165 and 146
+      sampler stalled intake 1,024 cycles.                  0 in about 130 cycles.          cycles measured
+R12   No M7 straps, so M8 crossed no strap and    medium    Coarse M7 straps, kit cut       power grid check and static IR in
+      the top mesh was not joined to the grid.              pitches on M6 to M9 vias.       the first full pass (not yet run,
+                                                                                            open)
+====  ==========================================  ========  ==============================  ==================================
+
+Second review
+-------------
+
+====  ==========================================  ========  ==============================  ==================================
+id    failing case                                severity  fix                             covered by
+====  ==========================================  ========  ==============================  ==================================
+S1    An install filled the encode copies while   high      Intake stops at a line          bench test=install, install with
+      accepted lines were still in the write                boundary, the fill starts only  mc_wr_ready held low and intake
+      path, so one line mixed two versions.                 with the write path empty and   held between beats
+                                                            every record counted.
+S2    A core reset during the encode copy fill    high      A fill flag reset only by       bench test=core_reset, core reset
+      reopened host intake on a mixed                       por_rst_n holds host intake     in the fill, no write accepted
+      dictionary.                                           until the version switch.       until the install ends
+S3    An asynchronous reset edge inside the       high      Domain resets are synchronized  static timing of the reset paths;
+      setup window of a live count could                    on assertion too and act as     bench test=meta_reset, reset as a
+      corrupt it.                                           synchronous resets.             count changes
+S4    A meta reset cleared the record of a line   high      Record hold and record queue    bench test=meta_reset, record held
+      already in memory.                                    reset by por_rst_n only.        through the reset
+S5    After a core reset the second beat of a     medium    mc_if keeps read framing and    bench test=core_reset, cut read
+      cut read line was decoded as a new line.              discards the rest of a cut      line, no line appears at the host
+                                                            line.
+S6    The divided-clock ports had neither their   medium    phase_mc and phase_meta         check-divider; the bench checks the
+      clock nor its phase at the boundary.                  outputs, with the exact delay   phase outputs every cycle
+                                                            from por_rst_n release.
+====  ==========================================  ========  ==============================  ==================================
