@@ -1,0 +1,58 @@
+# PLATFORM
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export TOP = cmp_lane
+export THREADS ?= 4
+
+# LIBRARIES
+export CORNER = SS
+export VT_LIST = LVT RVT
+export MACROS = fakeram7_64x256 fakeram_256x128 fakeram_256x64
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+export MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# SYNTHESIS
+export PRIMARY_VT_TAG = L
+export ABC_DELAY_PS = 600
+export TIE_HIGH = TIEHIx1_ASAP7_75t_$(PRIMARY_VT_TAG) H
+export TIE_LOW = TIELOx1_ASAP7_75t_$(PRIMARY_VT_TAG) L
+export SYNTH_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG) A Y
+
+# Flops without a scan twin stay out of the netlist, so that every register can become an SDFH.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# SCAN
+export SCAN_ENABLE_PORT = scan_en
+export SLVT_MAX_PCT = 25
+
+# FLOORPLAN
+export CORE_UTILIZATION = 53
+export ASPECT_RATIO = 1.5
+export CORE_MARGIN = 2.16
+export SITE = asap7sc7p5t
+export MIN_CHANNEL = 14
+export HOST_STRIP = 30
+export ENC_CHANNEL = 24
+export DEC_CHANNEL = 16
+export SMP_CHANNEL = 16
+export CENTRE_GAP = 16
+export MACRO_HALO = 1.0
+
+# PINS
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+
+# TAPCELLS
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+
+# POWER GRID
+export PDN_M7_PITCH = 21.6
+export PDN_TOP_PITCH = 21.6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLOCK_ROUTING_LAYER = M4
+export CLOCK_WIRE_LAYER = M5
