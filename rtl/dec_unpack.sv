@@ -41,13 +41,22 @@ module dec_unpack (
   // the queue as a marker beat that ends the line with poison.
   logic        capture;
   logic        line_open;
+  logic        mc_in_reset;
   logic        cut;
   logic        in_valid;
   logic        in_first;
   logic        in_last;
 
+  // The mc_clk reset is taken into a core register first, because its
+  // synchronizer sits far away and the cut reaches every queue load enable.
+  // A reset lasts two mc_clk cycles at least, so one core cycle of delay
+  // loses nothing.
+  always_ff @(posedge clk) begin
+    mc_in_reset <= !rst_mc_n;
+  end
+
   assign capture  = rdb_valid && !phase_mc;
-  assign cut      = !rst_mc_n && line_open && !capture;
+  assign cut      = mc_in_reset && line_open && !capture;
   assign in_valid = (capture && (rdb_first || line_open)) || cut;
   assign in_first = capture && rdb_first;
   assign in_last  = !capture || rdb_last;

@@ -143,7 +143,17 @@ module enc_pack #(
       p1_entry <= fill_entry;
       p1_group <= GROUP_BITS'(group_all) << offset[2:0];
       p1_byte <= offset[8:3];
-      codes[8*beat +: 8] <= {e5_code[3], e5_code[2], e5_code[1], e5_code[0]};
+    end
+  end
+
+  // Each beat writes a fixed byte of the codes. A part-select write at a
+  // variable base is netlisted as a select with a negative base, which some
+  // simulators read as unshifted.
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      if (beat_valid && beat == 2'(slice)) begin
+        codes[8*slice +: 8] <= {e5_code[3], e5_code[2], e5_code[1], e5_code[0]};
+      end
     end
   end
 
