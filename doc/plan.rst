@@ -55,7 +55,9 @@ Encoding a word
 
 A word is compared only with the entries of its own bucket. The encoder reads
 the bucket's row, which holds ways 0 to 7, and searches ways 0 to
-CANDIDATES-1.
+CANDIDATES-1. CANDIDATES is 6. The first synthesis gave 67,800 cells with 8
+candidates and about 64,900 with 6, so 6 comes nearest the planned 50,000
+cells.
 
 1. A zero word gets the zero code.
 2. With no valid dictionary version (after power-on, before the first

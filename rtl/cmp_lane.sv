@@ -1,6 +1,6 @@
 // One inline compression lane of the memory expander, wiring only.
 module cmp_lane #(
-  parameter int CANDIDATES = 8
+  parameter int CANDIDATES = 6
 ) (
   // CLOCKS, RESETS, TEST
   input  logic         core_clk,

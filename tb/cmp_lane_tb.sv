@@ -116,6 +116,7 @@ module cmp_lane_tb;
   localparam logic [7:0] REG_FREE_ERRORS = 8'd6;
   localparam logic [7:0] REG_FRAME_ERRORS = 8'd7;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+  localparam int SEARCHED_WAYS = 6;        // CANDIDATES of the specification
 
   // RUN STATE
   string  test_name = "workload";
@@ -206,7 +207,7 @@ module cmp_lane_tb;
         best_magnitude = 1000;
         best_delta = '0;
         if (use_dict && word != 0) begin
-          for (int way = 0; way < 8; way++) begin
+          for (int way = 0; way < SEARCHED_WAYS; way++) begin
             logic [31:0] delta;
             int magnitude;
             delta = word - dict[{bucket_of(word), way[2:0]}];
@@ -1919,7 +1920,7 @@ module cmp_lane_tb;
         entry = expect_entries[(line_number * 16 + k * 7) % 512];
         word = (entry[7:0] >= 8'd129) ? entry + (32'd256 - entry[7:0]) : entry - (32'(entry[7:0]) + 32'd1);
         near_own = 1'b0;
-        for (int way = 0; way < 8; way++) begin
+        for (int way = 0; way < SEARCHED_WAYS; way++) begin
           logic [31:0] delta;
           delta = word - expect_entries[{line_codec::bucket_of(word), way[2:0]}];
           if ($signed(delta) >= -128 && $signed(delta) <= 127)
