@@ -397,6 +397,93 @@ No port accepts a transfer while the logic behind it is in reset. A domain
 learns of another domain's reset from that domain's synchronized reset, which
 it reads as a status bit.
 
+Clock tree and insertion budget
+-------------------------------
+
+The insertion delay is counted from the core_clk pin, through the scan clock
+mux, to the register and SRAM clock pins. The divided clocks add their clock
+gate. The stage delays below are from the SS Liberty of LVT cells, with the
+load each stage drives in the tree and a BUFx4_ASAP7_75t_R driving the pin.
+
+============================================  ========  ========  ========
+stage                                         core_clk  mc_clk    meta_clk
+============================================  ========  ========  ========
+scan clock mux (AO22x2, 14 fF)                61        61        61
+dividing clock gate (ICGx1, 12 fF)                      71        71
+first buffer after the gate (BUFx12f)                   45        45
+tree buffers, BUFx12f at 22 fF, 31 to 35 ps   6 x 35    4 x 35    4 x 35
+wire on M5, about 250 um root to leaf         30        30        30
+total                                         301       347       347
+limit                                         350       420       420
+============================================  ========  ========  ========
+
+We aim the core tree near 300 ps and the divided trees near 330 ps. The
+gate stands near the root, so the three trees share the mux and can be
+balanced against each other within the 80 ps skew limit, which also binds
+every path between core_clk, mc_clk and meta_clk. The SRAM clock pins are
+taken off the tree while it is built and hung on their domain's register tree
+after, so that a macro is not clocked ahead of the registers that feed it.
+
+Floorplan
+---------
+
+The outline is fixed from the first full pass. The core holds the
+synthesized cells after the scan flop swap (10,282 um2) and the ten macros
+(13,247 um2) at 53% utilization, which gives 44,379 um2, and a width 1.5
+times the height gives 256.9 x 172.8 um. The height is a multiple of eight
+rows, 2.16 um, which is also a multiple of the M4 pitch, so the macros flush
+on the north edge keep their M4 pins on track.
+
+- The four encode copies sit flush on the south edge in two pairs, one on each
+  side of a 16 um channel in the middle that carries the clock root, the
+  dividers and the clock, reset and test pins. Each pair faces its pins into a
+  24 um channel that holds its two encode lanes, with the row register and the
+  subtractors next to the read pins.
+- The four decode banks and the two sampler tables sit flush on the north
+  edge, starting 30 um from the west edge so the host queue has a strip of its
+  own. Each pair faces its pins into a 16 um channel, and neighbouring pairs
+  stand back to back.
+- Macros keep R0 or MY, because their pins are on M4 along one edge. A channel
+  is either 0 or at least 14 um, since a row narrower than that next to a
+  macro gets no tap.
+- Pins: host ports on the west edge, memory ports and phase_mc on the east
+  edge, metadata ports, ring and phase_meta on the north edge east of the
+  macros, clocks, resets and scan in the middle of the south edge. The east
+  edge holds 552 pins on 172.8 um, one every 0.31 um, which is six M4 tracks.
+
+Power grid
+----------
+
+The rails are on M1 and M2, with straps on M5 and M6. M5 crosses the macros'
+M4 supply pins. Coarse M7 straps (0.544 um wide, every 21.6 um) join them to
+M8 and M9 straps (1.6 um wide, every 21.6 um), which are the block's supply
+pins. The vias between M6 and M7 use a cut pitch of 0.078 um and those
+between M8 and M9 0.114 um, as the kit's sign-off rules need. The M7 straps
+take one vertical track in 450.
+
+The static IR drop limit is 2% of the supply on each rail, with 4 mW in each
+encode copy and decode bank and 1 mW in each sampler table, 34 mW of macros in
+all. The chip grid above the M8 and M9 pins adds its own drop, so the chip
+budgets its share separately.
+
+Budgets and margins
+-------------------
+
+- Setup uncertainty is 3% of each period (30, 60, 120 and 300 ps) and hold
+  uncertainty 8 ps, with 5% derates on cells and nets and 10% on the three
+  macros, whose Liberty is typical only.
+- Port budgets leave the block 600 ps of the core period for host paths,
+  1,000 ps of the mc_clk period for memory paths and 2,200 ps of the meta_clk
+  period for metadata paths, counted from the mean clock arrival at the port
+  registers. Every port is registered next to its pins.
+- Paths between the related clocks get one core period. The widest such
+  crossing is the 512-bit line from the packer's queue into the mc_if staging
+  register.
+- The SRAM read (240 ps with derate) and its setup (55 ps) leave about 650 ps
+  for the logic on each side, so the encode copy address comes straight from
+  the E0 register through the bucket hash, and the decode bank output is
+  registered after the entry select.
+
 Test
 ----
 
