@@ -48,14 +48,12 @@ module host_if #(
   logic [3:0] lines_admitted;
   logic [3:0] lines_outstanding;
   logic       credit_now;
-  logic       credit_after;
   logic       boundary_next;
 
   assign wr_accept = host_wr_valid && host_wr_ready;
   assign first_accept = wr_accept && (wr_beat == 2'd0);
   assign lines_outstanding = lines_admitted - wr_lines_done;
   assign credit_now = (lines_outstanding < 4'(WR_LINES));
-  assign credit_after = (lines_outstanding < 4'(WR_LINES - 1));
   assign boundary_next = wr_accept ? (wr_beat == 2'd3) : (wr_beat == 2'd0);
 
   always_ff @(posedge clk) begin
@@ -73,8 +71,6 @@ module host_if #(
       end
       if (!boundary_next) begin
         host_wr_ready <= 1'b1;
-      end else if (first_accept) begin
-        host_wr_ready <= !wr_hold && credit_after;
       end else begin
         host_wr_ready <= !wr_hold && credit_now;
       end

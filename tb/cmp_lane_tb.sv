@@ -1657,6 +1657,13 @@ module cmp_lane_tb;
     for (int l = 0; l < 32; l++)
       for (int k = 0; k < 16; k++)
         entries[l * 16 + k] = learned[read_tags[l]][32*k +: 32];
+    if (sampler_model_on)
+      for (int entry = 0; entry < 512; entry++)
+        if (entries[entry] != sample_value[entry]) begin
+          fail($sformatf("entry %0d of version %0d is %h, the sampled value is %h", entry, version,
+                         entries[entry], sample_value[entry]));
+          break;
+        end
     for (int pass = 0; pass < 4; pass++)
       for (int l = 0; l < 32; l++) begin
         logic [511:0] words;
@@ -1826,6 +1833,79 @@ module cmp_lane_tb;
   endtask
 
   // TEST: FORMAT
+  // Bits 31..8 of a word and of an entry of its bucket, one above the other
+  // across a carry run, or nearly so with one bit broken. Only carries
+  // through bits 8 to 19 or 8 to 31 keep both in one bucket. Bit 48 is set
+  // where the word is the upper one.
+  localparam int CARRY_PAIR_COUNT = 65;
+  localparam logic [48:0] CARRY_PAIRS [CARRY_PAIR_COUNT] = '{
+    {1'b0, 24'hffffff, 24'h000000},
+    {1'b0, 24'hf5afff, 24'hf5b001},
+    {1'b1, 24'h012000, 24'h011ffc},
+    {1'b1, 24'hffe001, 24'hffdffd},
+    {1'b0, 24'h265ffe, 24'h266002},
+    {1'b0, 24'hfbdfff, 24'hfbe003},
+    {1'b1, 24'hd37804, 24'hd377fb},
+    {1'b0, 24'h7047fb, 24'h704804},
+    {1'b1, 24'h002004, 24'h001ff8},
+    {1'b1, 24'h206005, 24'h205ff9},
+    {1'b1, 24'h075004, 24'h074ffa},
+    {1'b0, 24'hffeffb, 24'hfff005},
+    {1'b0, 24'h0007ff, 24'h000800},
+    {1'b0, 24'h080ffe, 24'h081000},
+    {1'b1, 24'hfff802, 24'hfff7fd},
+    {1'b0, 24'hfff7fe, 24'hfff801},
+    {1'b0, 24'hbac7fd, 24'hbac802},
+    {1'b1, 24'h52be49, 24'h52be08},
+    {1'b1, 24'h09a3b2, 24'h09a371},
+    {1'b1, 24'hdfb373, 24'hdfb332},
+    {1'b1, 24'hab24c5, 24'hab2484},
+    {1'b1, 24'hfffbbe, 24'hfffb7d},
+    {1'b1, 24'h885cd9, 24'h884cd8},
+    {1'b1, 24'h082002, 24'h081001},
+    {1'b1, 24'hfffffb, 24'hffeffa},
+    {1'b1, 24'h9a7455, 24'h9a6454},
+    {1'b1, 24'hf7effe, 24'hf7dffd},
+    {1'b1, 24'h6d34d9, 24'h6934d8},
+    {1'b1, 24'h2ad64a, 24'h26d649},
+    {1'b1, 24'hb59193, 24'hb19192},
+    {1'b1, 24'hdfcba5, 24'hdbcba4},
+    {1'b1, 24'h09c8fe, 24'h05c8fd},
+    {1'b0, 24'h579ffd, 24'h57a001},
+    {1'b0, 24'h000100, 24'h000141},
+    {1'b0, 24'h080041, 24'h080082},
+    {1'b0, 24'he35102, 24'he35143},
+    {1'b0, 24'h511814, 24'h511855},
+    {1'b0, 24'h000800, 24'h001801},
+    {1'b0, 24'h009001, 24'h00a002},
+    {1'b0, 24'h78441a, 24'h78541b},
+    {1'b0, 24'hc7aa74, 24'hc7ba75},
+    {1'b0, 24'h0adaa0, 24'h0edaa1},
+    {1'b0, 24'ha47911, 24'ha87912},
+    {1'b0, 24'h5bf842, 24'h5ff843},
+    {1'b0, 24'h791004, 24'h7d1005},
+    {1'b0, 24'h801ffc, 24'h802000},
+    {1'b0, 24'hfefdf7, 24'hfefe38},
+    {1'b0, 24'h7fefdf, 24'h7ff060},
+    {1'b0, 24'hdfdfdf, 24'hdfe0e0},
+    {1'b0, 24'h5ff9ff, 24'h600a00},
+    {1'b0, 24'hfff7f7, 24'hfff808},
+    {1'b0, 24'h23f7ef, 24'h23f810},
+    {1'b0, 24'h5a57df, 24'h5a5820},
+    {1'b0, 24'h0007bf, 24'h000840},
+    {1'b0, 24'h29c77f, 24'h29c880},
+    {1'b0, 24'hfff6ff, 24'hfff900},
+    {1'b0, 24'hf285ff, 24'hf28a00},
+    {1'b0, 24'h7383ff, 24'h738c00},
+    {1'b0, 24'h9519ff, 24'h961a00},
+    {1'b0, 24'hfd7bff, 24'hff7c00},
+    {1'b0, 24'h551fff, 24'h592000},
+    {1'b0, 24'h7fedff, 24'hbfee00},
+    {1'b0, 24'h7bfbff, 24'hfbfc00},
+    {1'b0, 24'hd8cfff, 24'hd8c000},
+    {1'b0, 24'h7fdfff, 24'h802000}
+  };
+
   logic [511:0] train_lines [2048];
   logic [511:0] check_lines [256];
   logic [511:0] expect_lines [256];
@@ -1970,6 +2050,73 @@ module cmp_lane_tb;
     end
     wait_write_drain("second check lines");
     read_back_all("format after the second install");
+
+    step("words next to an entry across a carry run through bits 8 and up, in every lane");
+    carry_run_lines();
+  endtask
+
+  // Trains the carry pair entries into slot 1 and writes each word of a pair
+  // in all four lanes. The model dictionary is exact here, so a count that
+  // the sampler would not give up in a few samples only skips that pair.
+  task automatic carry_run_lines();
+    int placed;
+    int delta_words;
+    free_version(8'd1);
+    for (int i = 0; i < CARRY_PAIR_COUNT; i++) begin
+      logic [31:0] entry_value;
+      logic [511:0] words;
+      int entry;
+      int samples;
+      entry_value = {CARRY_PAIRS[i][23:0], CARRY_PAIRS[i][48] ? 8'hf0 : 8'h10};
+      entry = {line_codec::bucket_of(entry_value), entry_value[10:8]};
+      samples = (sample_value[entry][31:8] == entry_value[31:8]) ? 0 : int'(sample_count[entry]) + 1;
+      if (samples > 24)
+        samples = 0;
+      words = {16{entry_value}};
+      for (int line_number = 0; line_number < 4 * samples; line_number++)
+        void'(queue_write(words));
+    end
+    wait_write_drain("carry pair training");
+    install(8'd3, "carry pair install");
+    for (int i = 0; i < 512; i++)
+      model_dict[i] = sample_value[i];
+
+    placed = 0;
+    delta_words = 0;
+    for (int line_number = 0; line_number * 3 < CARRY_PAIR_COUNT; line_number++) begin
+      logic [511:0] words;
+      logic [511:0] model_line;
+      int model_size;
+      bit model_raw;
+      int tag;
+      words = '0;
+      for (int group = 0; group < 3 && line_number * 3 + group < CARRY_PAIR_COUNT; group++) begin
+        logic [48:0]  pair;
+        logic [31:0]  entry_value;
+        logic [31:0]  word;
+        pair = CARRY_PAIRS[line_number * 3 + group];
+        entry_value = model_dict[{line_codec::bucket_of({pair[23:0], 8'd0}), pair[2:0]}];
+        if (entry_value != {pair[23:0], pair[48] ? 8'hf0 : 8'h10})
+          continue;
+        word = {pair[47:24], pair[48] ? 8'h10 : 8'hf0};
+        placed++;
+        for (int lane = 0; lane < 4; lane++)
+          words[32 * (4 * group + lane) +: 32] = word;
+      end
+      line_codec::encode_model(words, 1'b1, 8'd3, model_dict, model_line, model_size, model_raw);
+      for (int k = 0; k < 16; k++)
+        if (model_line[2*k +: 2] == 2'd2)
+          delta_words++;
+      tag = queue_write(words);
+      exact_line[tag] = model_line;
+      exact_info[tag] = {model_raw, model_size > 256 || model_raw, 10'(model_size)};
+    end
+    $display("note: %0d of %0d carry pairs in the dictionary, %0d of their words get delta codes",
+             placed, CARRY_PAIR_COUNT, delta_words);
+    if (placed < CARRY_PAIR_COUNT - 4)
+      fail($sformatf("only %0d of %0d carry pair entries reached the dictionary", placed, CARRY_PAIR_COUNT));
+    wait_write_drain("carry pair lines");
+    read_back_all("carry pairs");
   endtask
 
   // TEST: INSTALL
@@ -2000,6 +2147,7 @@ module cmp_lane_tb;
     $display("note: STATUS %h while the write path is held", status);
     if (status[7:0] != 8'd1 || !status[10])
       fail($sformatf("install went ahead while the write path held lines, STATUS %h", status));
+    expect_register(REG_INSTALL, 32'd1, "INSTALL while the request waits for the write path");
     hw_hold_mid = 1'b0;
     wait_core(50);
     mw_hold = 1'b0;
@@ -2055,6 +2203,17 @@ module cmp_lane_tb;
     traffic(1'b0);
     wait_write_drain("after the mid-traffic install");
     wait_read_drain("after the mid-traffic install");
+
+    step("install while read lines wait for their second beats");
+    free_version(8'd3);
+    mr_beat_gap_pct = 95;
+    bg_read = 1'b1;
+    wait_core(200);
+    request_install();
+    wait_install(8'd5, "install with read lines waiting for their second beats");
+    bg_read = 1'b0;
+    wait_read_drain("second beats held in an install");
+    mr_beat_gap_pct = 0;
     read_back_all("install");
   endtask
 
@@ -2323,6 +2482,8 @@ module cmp_lane_tb;
     if ((status & 32'h17ff) != 0)
       fail($sformatf("STATUS %h right after por_rst_n", status));
     wait_status(32'h800, 32'h800, 10000.0, "sampler_ready after the second power-on");
+    sampler_model_clear();
+    sampler_model_on = 1'b1;
     check_counters("after por_rst_n");
 
     step("old lines after the reset: dictionary lines poison, the others decode");
@@ -2344,6 +2505,14 @@ module cmp_lane_tb;
     traffic(1'b0);
     wait_write_drain("after por_rst_n");
     read_back_all("ring reset and power-on reset");
+
+    // The probe compares every entry with the sampler model, which starts
+    // from the zeroed tables.
+    step("first install after the second power-on holds only new samples");
+    train(768);
+    wait_write_drain("training after por_rst_n");
+    install(8'd1, "first install after the second power-on");
+    sampler_model_on = 1'b0;
   endtask
 
   // TEST: BACK-PRESSURE
@@ -2380,7 +2549,8 @@ module cmp_lane_tb;
 
   // TEST: POISON
   task automatic craft_line(input logic [7:0] version, input int index_words, input int raw_words,
-                            input bit force_two, input bit force_one, input bit poison, input string what);
+                            input bit force_two, input bit force_one, input bit poison, input string what,
+                            input bit delta_only = 1'b0);
     logic [31:0] codes;
     logic [31:0] fields [16];
     logic [511:0] data;
@@ -2394,7 +2564,7 @@ module cmp_lane_tb;
       if (k < index_words) begin
         logic [31:0] random;
         random = rnd();
-        codes[2*k +: 2] = (k % 2 == 0) ? 2'd1 : 2'd2;
+        codes[2*k +: 2] = (k % 2 == 0 && !delta_only) ? 2'd1 : 2'd2;
         fields[k] = {random[21:0], 1'b1, random[31:23]};
       end else if (k < index_words + raw_words) begin
         codes[2*k +: 2] = 2'd3;
@@ -2416,6 +2586,18 @@ module cmp_lane_tb;
     craft_line(8'd0, 3, 2, 1'b0, 1'b0, 1'b1, "index code under version 0, no slot valid");
     craft_line(8'd1, 2, 0, 1'b0, 1'b0, 1'b1, "index code under version 1, no slot valid");
     craft_line(8'd0, 0, 5, 1'b0, 1'b0, 1'b0, "zero and raw codes only");
+    craft_line(8'd1, 3, 2, 1'b0, 1'b0, 1'b1, "delta codes under version 1, no slot valid", 1'b1);
+    // one delta code in each word position
+    for (int k = 0; k < 16; k++) begin
+      logic [31:0] fields [16];
+      logic [551:0] bits;
+      int size;
+      for (int j = 0; j < 16; j++)
+        fields[j] = rnd();
+      bits = line_codec::pack_fields(32'd2 << (2 * k), 8'd1, fields, size);
+      queue_crafted_read(32'hf000 + next_tag, bits[511:0], 1'b0, 1'b0, '0, 1'b1);
+      next_tag++;
+    end
     craft_line(8'd0, 0, 16, 1'b0, 1'b0, 1'b1, "codes give 552 bits");
     craft_line(8'd0, 0, 8, 1'b0, 1'b1, 1'b1, "two-beat header sent as one beat");
     craft_line(8'd0, 0, 3, 1'b1, 1'b0, 1'b1, "one-beat header sent as two beats");
@@ -2433,6 +2615,8 @@ module cmp_lane_tb;
     craft_line(8'd0, 4, 1, 1'b0, 1'b0, 1'b1, "index code under version 0, its slot invalid");
     craft_line(8'd2, 4, 1, 1'b0, 1'b0, 1'b1, "index code under version 2, slot 0 invalid");
     craft_line(8'd3, 4, 1, 1'b0, 1'b0, 1'b1, "index code under version 3, slot 1 holds version 1");
+    craft_line(8'd2, 4, 1, 1'b0, 1'b0, 1'b1, "delta codes only under version 2, slot 0 invalid", 1'b1);
+    craft_line(8'd0, 2, 0, 1'b0, 1'b0, 1'b1, "delta codes only under version 0, its slot invalid", 1'b1);
     craft_line(8'd77, 0, 6, 1'b0, 1'b0, 1'b0, "unknown version with zero and raw codes only");
     craft_line(8'd1, 0, 16, 1'b0, 1'b0, 1'b1, "codes give 552 bits under version 1");
     craft_line(8'd1, 8, 10, 1'b0, 1'b1, 1'b1, "two-beat line sent as one beat");
@@ -2519,6 +2703,7 @@ module cmp_lane_tb;
     ring_read(REG_STATUS, status);
     if (status[7:0] != 8'd2 || !status[10])
       fail($sformatf("install 3 went ahead with three live version 1 lines, STATUS %h", status));
+    expect_register(REG_INSTALL, 32'd1, "INSTALL while install 3 waits for live lines");
     expect_register(REG_LIVE1, 32'd3, "LIVE1 after raw frees");
     foreach (compressed[i])
       queue_read(compressed[i]);
