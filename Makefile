@@ -1,5 +1,6 @@
 include flow/settings.mk
 include tests/sim/checks.mk
+include tests/scan/scan.mk
 
 DESIGN_DIR ?= .
 export BUILD_DIR ?= build/flow
@@ -22,6 +23,7 @@ cell_libs = asap7sc7p5t_AO_$(1)_$(CORNER)_nldm_211120.lib asap7sc7p5t_INVBUF_$(1
             asap7sc7p5t_OA_$(1)_$(CORNER)_nldm_211120.lib asap7sc7p5t_SIMPLE_$(1)_$(CORNER)_nldm_211120.lib \
             asap7sc7p5t_SEQ_$(1)_$(CORNER)_nldm_220123.lib
 export CELL_LIBS := $(addprefix $(B)/lib/,$(foreach vt,$(VT_LIST),$(call cell_libs,$(vt))))
+export FAST_CELL_LIBS := $(subst _$(CORNER)_,_$(FAST_CORNER)_,$(CELL_LIBS))
 export SEQ_LIB := $(B)/lib/asap7sc7p5t_SEQ_$(word 1,$(VT_LIST))_$(CORNER)_nldm_220123.lib
 export MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
 
@@ -49,6 +51,7 @@ run_openroad = @mkdir -p $(B)/logs $(B)/reports && echo "openroad flow/$(1).tcl"
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth scan floorplan tapcell pdn gplace place image ci-flow check-floorplan \
+        scan-chains cts route final clock-report clock-report-bad eco signoff \
         check-floorplan-bad signoff-early clean-flow ci model-tests signoff-function
 
 all: place
@@ -120,7 +123,137 @@ $(B)/3_place.odb: $(B)/3_place.inputs
 gplace: $(B)/3_1_gplace.odb
 place: $(B)/3_place.odb
 
-# Later stages take their input from here: 4_scan_chains, 5_cts, 6_route and 7_final.
+# SCAN CHAINS
+SCAN_CHAIN_VARS = SCAN_CHAINS $(PLACE_VARS)
+
+$(B)/4_scan.inputs: $(B)/3_place.odb FORCE
+	$(call inputs,$< flow/4_scan.tcl flow/report_timing.tcl $(COMMON_TCL) $(SDC_FILES),$(SCAN_CHAIN_VARS))
+
+$(B)/4_scan.odb: $(B)/4_scan.inputs
+	$(call run_openroad,4_scan)
+	@cat $(B)/reports/4_scan_summary.rpt
+
+scan-chains: $(B)/4_scan.odb
+
+# CLOCK TREE AND TIMING REPAIR
+CTS_VARS = CTS_BUFFER CTS_ROOT_BUFFER CTS_GATE CTS_MUX CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER GATE_SKEW_PS HOLD_MARGIN HOLD_DELAY_CELLS FAST_CORNER $(PLACE_VARS)
+
+$(B)/5_1_cts.inputs: $(B)/4_scan.odb FORCE
+	$(call inputs,$< flow/5_1_cts.tcl flow/report_timing.tcl $(COMMON_TCL) $(SDC_FILES),$(CTS_VARS))
+
+$(B)/5_1_cts.odb: $(B)/5_1_cts.inputs
+	$(call run_openroad,5_1_cts)
+	@grep -E '^latency|leaf buffer on' $(B)/logs/5_1_cts.log
+
+$(B)/5_2_repair.inputs: $(B)/5_1_cts.odb FORCE
+	$(call inputs,$< flow/5_2_repair.tcl flow/report_timing.tcl $(COMMON_TCL) $(SDC_FILES),$(CTS_VARS))
+
+$(B)/5_2_repair.odb: $(B)/5_2_repair.inputs
+	$(call run_openroad,5_2_repair)
+	@cat $(B)/reports/5_2_repair_summary.rpt
+
+# Hold repair at the fast corner, one session for each mode.
+run_hold = @mkdir -p $(B)/logs $(B)/reports && echo "openroad flow/5_3_hold.tcl ($(1))" && \
+           HOLD_STAGE=$(1) HOLD_INPUT=$(2) HOLD_SDC=$(3) HOLD_CELL_LIBS="$(FAST_CELL_LIBS)" \
+           $(OPENROAD) flow/5_3_hold.tcl > $(B)/logs/$(1).log 2>&1 || { tail -20 $(B)/logs/$(1).log; exit 1; }
+
+$(B)/5_3_hold.inputs: $(B)/5_2_repair.odb FORCE
+	$(call inputs,$< flow/5_3_hold.tcl flow/report_timing.tcl $(COMMON_TCL) $(SDC_FILES),$(CTS_VARS))
+
+$(B)/5_3_hold.odb: $(B)/5_3_hold.inputs | $(FAST_CELL_LIBS)
+	$(call run_hold,5_3_hold,5_2_repair,constraints/func.sdc)
+	@cat $(B)/reports/5_3_hold_summary.rpt
+
+$(B)/5_4_shift_hold.inputs: $(B)/5_3_hold.odb FORCE
+	$(call inputs,$< flow/5_3_hold.tcl flow/report_timing.tcl $(COMMON_TCL) $(SDC_FILES),$(CTS_VARS))
+
+$(B)/5_4_shift_hold.odb: $(B)/5_4_shift_hold.inputs | $(FAST_CELL_LIBS)
+	$(call run_hold,5_4_shift_hold,5_3_hold,constraints/shift.sdc)
+	@cat $(B)/reports/5_4_shift_hold_summary.rpt
+
+cts: $(B)/5_4_shift_hold.odb
+
+# ROUTING
+ROUTE_VARS = ROUTING_ADJUSTMENT $(PLACE_VARS)
+
+$(B)/6_1_groute.inputs: $(B)/5_4_shift_hold.odb FORCE
+	$(call inputs,$< flow/6_1_groute.tcl flow/report_timing.tcl $(COMMON_TCL) $(SDC_FILES),$(ROUTE_VARS))
+
+$(B)/6_1_groute.odb: $(B)/6_1_groute.inputs
+	$(call run_openroad,6_1_groute)
+	@cat $(B)/reports/6_1_groute_summary.rpt
+
+$(B)/6_route.inputs: $(B)/6_1_groute.odb FORCE
+	$(call inputs,$< flow/6_2_droute.tcl $(COMMON_TCL) $(SDC_FILES),$(ROUTE_VARS))
+
+$(B)/6_route.odb: $(B)/6_route.inputs
+	$(call run_openroad,6_2_droute)
+	@grep -E 'DRT-0199|Number of violations' $(B)/logs/6_2_droute.log | tail -3
+
+groute: $(B)/6_1_groute.odb
+route: $(B)/6_route.odb
+
+# FINISHING
+FINAL_VARS = FILL_CELLS HOLD_MARGIN HOLD_DELAY_CELLS $(PLACE_VARS)
+
+$(B)/7_1_finish.inputs: $(B)/6_route.odb FORCE
+	$(call inputs,$< flow/7_1_finish.tcl flow/report_timing.tcl $(COMMON_TCL) $(SDC_FILES),$(FINAL_VARS))
+
+$(B)/7_1_finish.odb: $(B)/7_1_finish.inputs
+	$(call run_openroad,7_1_finish)
+	@cat $(B)/reports/7_1_finish_summary.rpt
+
+# The repair round runs only where the routed database still has violations.
+$(B)/7_final.inputs: $(B)/7_1_finish.odb FORCE
+	$(call inputs,$< flow/7_2_eco.tcl $(COMMON_TCL) $(SDC_FILES),$(FINAL_VARS))
+
+$(B)/7_final.odb: $(B)/7_final.inputs
+	$(call run_openroad,7_2_eco)
+	@grep -E '^(routed database|no repair|repair round)' $(B)/logs/7_2_eco.log
+
+$(B)/7_final.def $(B)/7_final.spef: $(B)/7_final.odb
+
+$(B)/reports/7_final_ss_summary.rpt: $(B)/7_final.odb flow/7_report.tcl
+	REPORT_STAGE=7_final_ss REPORT_CELL_LIBS="$(CELL_LIBS)" $(OPENROAD) flow/7_report.tcl > $(B)/logs/7_final_ss.log 2>&1 || \
+	  { tail -20 $(B)/logs/7_final_ss.log; exit 1; }
+	@cat $@
+
+$(B)/reports/7_final_ff_summary.rpt: $(B)/7_final.odb flow/7_report.tcl | $(FAST_CELL_LIBS)
+	REPORT_STAGE=7_final_ff REPORT_CELL_LIBS="$(FAST_CELL_LIBS)" $(OPENROAD) flow/7_report.tcl > $(B)/logs/7_final_ff.log 2>&1 || \
+	  { tail -20 $(B)/logs/7_final_ff.log; exit 1; }
+	@cat $@
+
+# The technology file names its LEFs from the DEF's folder, so the stream reads the DEF in place.
+$(B)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(B)
+
+$(B)/7_final.gds: $(B)/7_final.def $(B)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(B)/7_final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/logs/7_gds.log 2>&1 || { tail -20 $(B)/logs/7_gds.log; exit 1; }
+
+final: $(B)/7_final.gds $(B)/reports/7_final_ss_summary.rpt $(B)/reports/7_final_ff_summary.rpt
+
+eco: $(B)/7_final.odb
+
+# CLOCK REPORT
+CLOCK_DB ?= $(B)/7_final.odb
+CLOCK_SPEF ?= $(B)/7_final.spef
+
+clock-report: $(CLOCK_DB)
+	@mkdir -p $(B)/logs $(B)/reports
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD) scripts/clock_report.tcl > $(B)/reports/clock_report.rpt 2>&1; \
+	  status=$$?; grep -v -E '^\[(WARNING|INFO)' $(B)/reports/clock_report.rpt; exit $$status
+
+# The check must refuse a tree that misses the limits: the bad case tightens them below the built tree.
+clock-report-bad: $(CLOCK_DB)
+	@mkdir -p $(B)/logs
+	@if CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_LIMITS=tests/cases/clock_report_bad.tcl \
+	      $(OPENROAD) scripts/clock_report.tcl > $(B)/logs/clock_report_bad.log 2>&1; then \
+	   cat $(B)/logs/clock_report_bad.log; echo "clock_report passed a bad input"; exit 1; fi
+	@grep -E '^FAIL' $(B)/logs/clock_report_bad.log
+	@echo "clock_report refused the tightened limits as expected"
 
 # REPORTS
 $(B)/3_place.png: $(B)/3_place.odb flow/save_image.py
@@ -161,7 +294,7 @@ clean-flow:
 
 # CONTINUOUS INTEGRATION
 SIGNOFF_CI_DIR ?= build/signoff_ci
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 model-tests:
 	python3 -m pytest -q tests/test_model.py
@@ -171,3 +304,16 @@ signoff-function:
 
 ci: model-tests signoff-function check-divider check-divider-bad check-xprop check-xprop-bad \
     ci-flow check-floorplan-bad signoff-early
+
+# SIGN-OFF
+# A clean build to GDS, the sign-off command and the project's own checks. Every part runs, and
+# the target fails if any part failed.
+SIGNOFF_DIR ?= build/signoff
+PROJECT_CHECKS = check-divider check-divider-bad check-xprop check-xprop-bad check-floorplan check-floorplan-bad \
+                 clock-report clock-report-bad check-scan check-scan-bad
+
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) final
+	status=0; signoff run signoff/cmp_lane.toml --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) -k $(PROJECT_CHECKS) || status=1; exit $$status

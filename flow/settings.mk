@@ -23,6 +23,7 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFAS
 
 # SCAN
 export SCAN_ENABLE_PORT = scan_en
+export SCAN_CHAINS = 8
 export SLVT_MAX_PCT = 25
 
 # FLOORPLAN
@@ -56,3 +57,23 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLOCK_ROUTING_LAYER = M4
 export CLOCK_WIRE_LAYER = M5
+
+# CLOCK TREE
+export CTS_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_GATE = ICGx4_ASAP7_75t_L
+export CTS_MUX = AO22x2_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 60
+export GATE_SKEW_PS = 20
+export HOLD_MARGIN = 15
+export HOLD_DELAY_CELLS = */HB*xp67_ASAP7_75t_*
+export FAST_CORNER = FF
+
+# ROUTING
+export ROUTING_ADJUSTMENT = 0.25
+
+# FINISHING
+export FILL_CELLS = $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(patsubst %VT,%,$(vt)) FILLERxp5_ASAP7_75t_$(patsubst %VT,%,$(vt)))
+export GDS_FILES = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+export GDS_ALLOW_EMPTY = fakeram.*
