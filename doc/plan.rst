@@ -400,8 +400,10 @@ it reads as a status bit.
 Clock tree and insertion budget
 -------------------------------
 
-The insertion delay is counted from the core_clk pin, through the scan clock
-mux, to the register and SRAM clock pins. The divided clocks add their clock
+The insertion delay is counted from the arrival at the core_clk pin, through
+the scan clock mux, to the register and SRAM clock pins. The chip's driver of
+the pin (a BUFx4_ASAP7_75t_R in the SDC, 43 to 45 ps) lies outside the block
+and is not counted. The divided clocks add their clock
 gate. The stage delays below are from the SS Liberty of LVT cells, with the
 load each stage drives in the tree and a BUFx4_ASAP7_75t_R driving the pin.
 
@@ -418,6 +420,9 @@ limit                                         350       420       420
 ============================================  ========  ========  ========
 
 We aim the core tree near 300 ps and the divided trees near 330 ps. The
+flow sizes the dividing gates up to ICGx4, since the ICGx1 took 124 ps at a
+177 ps slew in the first tree, and the tree builder then padded every branch
+to match it. The
 gate stands near the root, so the three trees share the mux and can be
 balanced against each other within the 80 ps skew limit, which also binds
 every path between core_clk, mc_clk and meta_clk. The SRAM clock pins are

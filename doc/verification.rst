@@ -1,0 +1,119 @@
+Verification
+============
+
+The self-checking bench (``tb/cmp_lane_tb.sv``) was written from the
+specification and the interface document by an engineer who did not write
+the RTL. It models the memory controller, the metadata store, the host and a
+ring master, and checks every line read back against what was written. It
+reads the reference model's dictionary cases from ``tests/cases``. The
+reference model (``model/cmp_lane_model.py``) came before the RTL, and its own
+tests are ``tests/test_model.py``.
+
+Bench runs
+----------
+
+Each run is named by its plusargs. All twelve pass on the RTL, in about 5 s
+together (``signoff run signoff/cmp_lane.toml --only design,bench``).
+
+===================  ==========================================================
+run                  what it covers
+===================  ==========================================================
+test=workload        both directions at once, 1,000-line steady window, mixed
+                     compressed and raw lines; prints the throughput figures
+test=latency         idle pipe, one-beat, two-beat and raw lines, several mc_clk
+                     phases, before and after an install
+test=format          the reference model's cases exactly, lines before the first
+                     install, words near another bucket's entry, every entry from
+                     every lane, carry runs through bits 8 and up, a second and a
+                     third install
+test=install         install with the write path held and intake held between
+                     beats, the last old line held at the host port, merged
+                     requests, install in mid-traffic with its stall lengths
+test=core_reset      core reset in mid-traffic, during the encode copy fill, and
+                     between the beats of a read line
+test=mc_reset        mc reset in mid-traffic, lines cut between beats, records and
+                     lines one for one
+test=meta_reset      meta reset as a free is counted, with a record held in the
+                     queue, and during an install
+test=ring_reset_por  ring reset, power-on reset in mid-traffic, reset order
+test=backpressure    random valid and ready on every port, with an install
+test=poison          invalid slot, unknown version, more than 512 bits, wrong beat
+                     count, raw flag on a one-beat line
+test=tracker         free errors, raw frees ignored, live counts
+test=ring            every register, frames for other lanes, back-to-back frames,
+                     counter clears, sample_enable off
+===================  ==========================================================
+
+Every run also checks, every cycle, the phase outputs against each other,
+the reset order, closed ports in reset and stable data under valid.
+
+=================================  ========  ======
+figure                             measured  limit
+=================================  ========  ======
+wr_cycles_per_line                 4.000     4
+rd_cycles_per_line                 4.000     4
+enc_latency_cycles                 13        14
+dec_latency_cycles                 8         10
+install host intake hold (cycles)  166       none
+install memory read hold (cycles)  146       none
+=================================  ========  ======
+
+Mutants and coverage
+--------------------
+
+``signoff run signoff/cmp_lane.toml --only coverage,mutants`` at the commit
+that added the last bench cases gave:
+
+- lines 99.9% (1,035 of 1,036) and branches 99.1% (451 of 455), against 90%;
+- mutants over all modules 28 of 30 caught, in control logic 18 of 20.
+
+A draw with ``--seed 2`` on an earlier bench caught 25 of 30, under the bar
+of 26. That draw was not repeated on the final bench.
+
+Four survivors of the default draw cannot change any port under inputs the
+interface allows, by the following reasoning. They stand as listed
+weaknesses.
+
+- ``dict_install.sv:250``, por_n stuck at 1 in the fill reset. The domain
+  resets are asserted whenever por_rst_n is, and the mutant differs for one
+  edge at most, in which the slot valid flags are cleared as well.
+- ``enc_lane.sv:117``, ``~change`` inverted in lane 0. The changed term only
+  matters where the entry's bits 10..8 are 7, and a way-2 entry always has
+  them equal to 2 or holds zero.
+- ``sampler.sv:135``, ``!table_valid`` stuck at 0. It matters only on the first
+  row of a stream, when the install has just made table_ready high.
+- ``reg_ring.sv:239``, core_ack inverted. The status snapshot is taken a few
+  core cycles later, which the interface's "at most 1 us old" allows.
+
+Own checks
+----------
+
+Each has a make target and a target that runs it on a bad input and passes
+only if the check fails there.
+
+==================  ==========================================  ================================
+target              what it checks                              bad input
+==================  ==========================================  ================================
+check-divider       every meta_clk edge on an mc_clk edge,      meta_clk enable decoded one count
+                    first edges at E+2 and E+4, phase flags,    early
+                    over 11 por pulses (Icarus)
+check-xprop         no control output unknown after reset,      host_rd_last and host_rd_poison
+                    with traffic and an install, four-state     left out of the core reset
+                    (Icarus)
+check-floorplan     utilization, channels, pin sides, macro     M9 as top layer, an 8 um channel
+                    orientation, keep-outs, scan flops,
+                    routing layers
+clock-report        insertion delay and skew per domain         limits of 100 ps and 5 ps
+                    against 350, 420 and 80 ps
+check-scan          all eight chains traced and shifted at      one flop bypassed on chain 3
+                    gate level
+==================  ==========================================  ================================
+
+Not run yet
+-----------
+
+Gate-level simulation, equivalence, crossings and the layout, timing and
+deck checks of the sign-off command run only in a full ``make signoff``,
+which has not been completed. The scan check simulates each chain's shift
+cone rather than the whole netlist, with every functional input of the cone
+unknown.
