@@ -38,8 +38,10 @@ R8    A read of the last old-version line could   high      The install waits un
                                                             that slot.
 R9    A divider reset in mid-traffic cut a        medium    por_rst_n only while all        reset-order assertion in every bench
       meta_clk period short.                                domain resets are asserted.     run, check-divider
-R10   A flop divider and a second scan mux put    high      Dividing ICGs near the root,    clock report after the clock tree
-      the divided roots 110 to 150 ps late.                 one scan mux at the core root.  (not yet run, open)
+R10   A flop divider and a second scan mux put    high      Dividing ICGs near the root,    clock report, runs R1 and R2:
+      the divided roots 110 to 150 ps late.                 one scan mux at the core root.  divided trees 336 and 354 ps, skew
+                                                                                            71 ps, core 369 ps at a decode bank
+                                                                                            against 350 (open)
 R11   An install had no decode-bank cycles, and   medium    One read bubble per bank row    bench test=install, install in
       filling the encode copies from the                    write, encode copies from bank  mid-traffic, stalls of 165 and 146
       sampler stalled intake 1,024 cycles.                  0 in about 130 cycles.          cycles measured

@@ -86,6 +86,25 @@ Detailed route
 --------------
 
 The router's first pass left 30,583 violations after 26 minutes and its
-first optimization 4,990 after 22. It was still running when this record was
-written. DRC, extracted timing at SS and FF, the GDS and the full sign-off
-run are not done.
+first optimization pass 4,210 after 22 more, at 13.8 GB. The run ended during
+the second optimization pass, so DRC, extracted timing at SS and FF, the GDS
+and the full sign-off run are not done. At about 25 minutes a pass on 8
+threads, detailed route alone needs well over an hour here.
+
+Run R2
+------
+
+The same stages on the landing RTL, through make from synthesis on, gave
+core_clk -1.0 ps at global route and no overflow. On global-route
+parasitics the clock report passes every skew (worst 71.1 ps, core_clk to
+core_clk, at a decode bank output) and the divided trees (336.4 and
+354.1 ps), but the core tree reaches 369.3 ps at the clock pin of decode
+bank 1, against 350::
+
+    core_clk      11100      8    267.8    315.2    369.3  latest g_dec[1].u_dec_lane.u_bank.u_mem/clk
+    FAIL insertion core_clk (max)               369.3 ps  (limit 350)
+
+The SRAM clock pins hang on the register tree, and the decode banks sit on
+the north edge, farthest from the clock root in the middle of the south
+edge. The next step is to feed the decode banks from a branch of their own
+near the root, rather than from the end of the register tree.

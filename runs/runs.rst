@@ -14,6 +14,7 @@ P2     6f4e973  placement        13.6    0        \-     \-        \-     \-    
 P3     6f4e973  placement        -38.4   -342.5   19.7   \-        \-     10,863    54.3%
 P4     1bbb9bb  placement        18.2    0        19.5   \-        \-     10,444    54.3%
 R1     6f4e973  global route     -0.6    -1.0     24.1   0         \-     11,609    56.0%
+R2     e09d4ad  global route     -1.0    -1.8     30.6   0         \-     11,185    56.0%
 =====  =======  ===============  ======  =======  =====  ========  =====  ========  =====
 
 - P1: the first placement of the full RTL. Record "First placement".
@@ -26,4 +27,11 @@ R1     6f4e973  global route     -0.6    -1.0     24.1   0         \-     11,609
   core 43,640 um2).
 - R1: P3's database through scan chains, clock trees, repair at SS and FF and
   global route. Record "Clock tree, repair and global route". Detailed route
-  was still running.
+  ended during its second optimization pass with 4,210 violations left.
+- R2: ``make groute THREADS=8`` on the RTL of the landing (CANDIDATES 6),
+  from synthesis on. 81,085 cells, mc_clk +45.0 ps, meta_clk +161.2 ps, no
+  overflow (M2 30.8%, M3 27.7%, M4 22.4%). The clock report on global-route
+  parasitics misses one figure: core_clk insertion 369.3 ps at a decode bank
+  clock pin (limit 350), mean 315.2. mc_clk 336.4 and meta_clk 354.1 ps
+  pass, and every skew passes, worst 71.1 ps within core_clk. Detailed route
+  was not started.

@@ -20,7 +20,7 @@ gathers in the middle band and toward the east edge, where the memory ports
 are, and the west strip kept for the host queue is only partly used.
 
 The block is **not signed off**. The flow has reached global route with the
-clock trees built (run R1). Detailed route, the GDS and the full sign-off run
+clock trees built (runs R1 and R2). Detailed route, the GDS and the full sign-off run
 are not done, and the open items stand in `signoff/pending`. The bench
 figures are from commit e09d4ad, and each layout figure names its run in
 the run table under runs/.
@@ -34,20 +34,21 @@ the run table under runs/.
 | encode latency | 14 cycles | 13 | bench test=latency, e09d4ad |
 | decode latency | 10 cycles | 8 | bench test=latency, e09d4ad |
 | cells | about 50,000 | 65,576 after synthesis with CANDIDATES 6 | P4 |
-| utilization | 53% | 54.3% placed, 56.0% after clock trees and repair | P4, R1 |
-| setup at SS, 5% OCV, 3% uncertainty | 0 ps | core_clk -0.6, mc_clk +0.9, meta_clk +183.1 at global route | R1 |
-| hold at SS and FF | 0 ps | +24.1 at SS and +14.9 at FF after repair, before routing | R1 |
-| insertion delay core_clk | 350 ps | 344 max, 312 mean | R1, clock report |
-| insertion delay mc_clk, meta_clk | 420 ps | 330 and 362 max | R1, clock report |
-| skew in and across core, mc, meta | 80 ps | 63.0 worst (core to meta) | R1, clock report |
-| SLVT share | 25% of cells | 0% | R1 |
+| utilization | 53% | 54.3% placed, 56.0% after clock trees and repair | P4, R2 |
+| setup at SS, 5% OCV, 3% uncertainty | 0 ps | core_clk -1.0, mc_clk +45.0, meta_clk +161.2 at global route | R2 |
+| hold at SS and FF | 0 ps | +30.6 at SS at global route, +14.8 at FF after repair before routing | R2 |
+| insertion delay core_clk | 350 ps | 369.3 max (a decode bank), 315.2 mean: missed | R2, clock report |
+| insertion delay mc_clk, meta_clk | 420 ps | 336.4 and 354.1 max | R2, clock report |
+| skew in and across core, mc, meta | 80 ps | 71.1 worst (within core_clk) | R2, clock report |
+| SLVT share | 25% of cells | 0% | R2 |
 | static IR drop | 2% a rail | not run | |
-| signal layers | M1 to M7 | M2 to M7 | R1 |
+| signal layers | M1 to M7 | M2 to M7 | R2 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | signoff mutants, e09d4ad |
 | coverage | 90% lines and branches | 99.9% and 99.1% | signoff coverage, e09d4ad |
 
-Run R1 was made on the RTL of commit 6f4e973 with eight candidates, before
-CANDIDATES was set to 6. Its insertion figures are on placement parasitics.
+Run R2 was made on the RTL of commit e09d4ad, which is the landing RTL, and
+its clock figures are on global-route parasitics. The layout figures rest on
+the SRAMs' typical-only Liberty with a 10% derate, so they are estimates.
 
 ## Building and testing
 
