@@ -2,6 +2,7 @@
 set ::env(CELL_LIBS) $::env(ECO_CELL_LIBS)
 set ::env(FLOW_SDC) constraints/$::env(ECO_MODE).sdc
 source flow/libs.tcl
+source flow/boundary_pins.tcl
 read_db $::env(BUILD_DIR)/$::env(ECO_INPUT).odb
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
@@ -39,9 +40,11 @@ foreach path $hold_paths {
 # ELECTRICAL MISSES BY VT SWAP
 # A driver swapped to its SLVT twin keeps its footprint and its wires, so a slew or capacitance
 # miss that the swap mends needs no detailed route. In run R5 a repair round for one slew miss of
-# 3.5 ps met DRT-1231 on an untouched scan input pin.
+# 3.5 ps met DRT-1231 on an untouched scan input pin. ECO_VT_SWAP = 0 sends such a miss to the
+# repair round instead, as in run R5; it serves to try the round on a database that has no miss
+# of any other kind.
 set swapped {}
-if {$slew + $capacitance > 0 && $setup + $hold == 0} {
+if {$::env(ECO_VT_SWAP) && $slew + $capacitance > 0 && $setup + $hold == 0} {
   set report $output.electrical.rpt
   sta::redirect_file_begin $report
   report_check_types -max_slew -max_capacitance -violators
@@ -158,29 +161,29 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-# The scan flops' SE pin holds an M2 strip inside the cell. The first detailed route reached some
-# of these strips by a planar M2 wire away from the pin's access points, and a later detailed route
-# stopped on such a pin of an untouched flop (DRT-1231) whatever the repair. Every scan-enable net
-# is routed again with the round.
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm SE] getNet]
-    if {$net ne "NULL"} {
-      dict set touched [$net getName] $net
-    }
-  }
+# Wires that end on a pin across a router worker's edge are routed again too, from the pin's
+# access points; the comment on boundary_pin_nets gives the cause of DRT-1231 that this removes.
+lassign [boundary_pin_nets $block] boundary boundary_hits
+foreach line [lsort -unique $boundary_hits] {
+  puts "pin across a worker edge: $line"
 }
+set touched [dict merge $touched $boundary]
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "repair round: [llength $changed] new, resized or moved cells, [dict size $touched] nets to route again"
+puts "repair round: [llength $changed] new, resized or moved cells, [dict size $touched] nets to route again\
+  ([dict size $boundary] of them for a pin across a worker edge)"
 foreach line $changed {
   puts "changed $line"
 }
 global_route -end_incremental
 detailed_route -output_drc $::env(BUILD_DIR)/reports/$::env(ECO_STAGE)_drc.rpt -verbose 1
+# The round's own passes cut wires at worker edges too; what they left is reported here and routed
+# again by the next round that routes.
+lassign [boundary_pin_nets $block] boundary boundary_hits
+puts "after the round: [dict size $boundary] nets with a pin across a worker edge"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -80,6 +80,10 @@ export FAST_CORNER = FF
 # The ECO stage repairs only what misses on extracted parasitics. Its margin is small: on run R3's
 # routed database, whose shift mode had 5 hold misses, a 15 ps margin put in 575 buffers.
 export ECO_HOLD_MARGIN = 5
+# A slew or capacitance miss alone is mended by an SLVT swap of its driver, which keeps the wires;
+# 0 sends it to the repair round instead (used to try the round's routing on a database that has
+# no other miss).
+export ECO_VT_SWAP ?= 1
 
 # ROUTING
 export ROUTING_ADJUSTMENT = 0.25
