@@ -265,7 +265,9 @@ $(B)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(B)
 
-$(B)/7_final.gds: $(B)/7_final.def $(B)/klayout.lyt
+# The GDS follows the database, since the DEF has no recipe of its own: make would keep the date it
+# read for the DEF before the ECO stage rewrote it, and leave a stale GDS after a repair.
+$(B)/7_final.gds: $(B)/7_final.odb $(B)/klayout.lyt
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(B)/7_final.def \
 	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(B)/logs/7_gds.log 2>&1 || { tail -20 $(B)/logs/7_gds.log; exit 1; }
