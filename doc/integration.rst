@@ -11,9 +11,13 @@ runs on core_clk at 1.0 GHz and makes mc_clk (500 MHz) and meta_clk
 memory-controller port east and the metadata port north.
 
 The block is signed off at release 1.0. Run R6 ended its full sign-off run
-in SIGNOFF PASS, and the views below come from its final database. Every
-figure below names its run. Pin spans and scan chains are the same in runs
-R3 and R6, whose placement and stitching were identical.
+in SIGNOFF PASS, and the figures below come from its final database. Run
+R8, ``make signoff`` from a fresh clone of the release's commit (4770e99),
+built that database again and gave the same sign-off figures, clock report,
+final summaries and hand-off read-back, and its hand-off views are those of
+the release. Every figure below names its run. Pin spans and scan chains
+are the same in runs R3 and R6, whose placement and stitching were
+identical, and R8's scan chains have R6's lengths.
 
 Views
 -----
@@ -365,9 +369,15 @@ Estimates and open items
   slow corner, and sign-off chooses it again at each corner. Read back at
   FF, func-mode setup came out 228.4 ps against sign-off's 233.3 ps; hold
   and the SS figures agreed.
-- A metal ECO on the final database may stop in detailed route with
-  DRT-1231 on a scan pin of an untouched flop, and its cause is not fixed.
-  Slew and capacitance misses are mended by a Vt swap of the driver, which
-  needs no route.
+- A metal ECO on the final database goes through the flow's ECO stage.
+  Its detailed route once stopped with DRT-1231 on scan pins of untouched
+  flops: the router had cut a wire on a grid line inside a pin whose access
+  points all lay on the line's other side. The stage now routes such nets
+  again with every round. A round on run R5's database routed to 0
+  violations, and one on run R8's (trial E7: a buffer for a slew miss, 75
+  nets routed) routed to 0 and passed the full sign-off run (record
+  "Closure run", section "DRT-1231: the cause"). A cut that the round's own
+  passes make inside a pin is not prevented within that route. Slew and capacitance misses are mended by a Vt swap of the driver,
+  which needs no route.
 - No capture mode is constrained or simulated. The two SDCs are func and
   shift.

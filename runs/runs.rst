@@ -4,7 +4,7 @@ Runs
 Every run of the flow that decided something, in order. WNS and TNS are
 core_clk setup at SS with 5% derates and 3% uncertainty, hold is the worst
 hold slack of any clock, both in ps. Placement runs use estimated parasitics
-and ideal clocks. The figures of runs R3 and R6 are their sign-off runs', on
+and ideal clocks. The figures of runs R3, R6 and R8 are their sign-off runs', on
 extracted parasitics: WNS at SS in func mode, hold the worst of both modes at
 SS, TT and FF. A dash is a figure that the stage does not give.
 
@@ -21,6 +21,8 @@ R3     e09d4ad  GDS, sign-off    16.8    0        -24.6  0         0      11,110
 R4     e09d4ad  detailed route   -18.2   -21.9    22.7   0         \-     11,165    53.0%
 R5     e09d4ad  ECO stage        -4.1    -20.1    19.3   0         \-     11,131    52.9%
 R6     e09d4ad  GDS, sign-off    10.2    0        1.0    0         0      11,131    52.9%
+R7     e09d4ad  GDS, stopped     \-      \-       \-     0         \-     11,131    52.9%
+R8     e09d4ad  GDS, sign-off    10.2    0        1.0    0         0      11,131    52.9%
 =====  =======  ===============  ======  =======  =====  ========  =====  ========  =====
 
 - P1: the first placement of the full RTL. Record "First placement".
@@ -66,12 +68,25 @@ R6     e09d4ad  GDS, sign-off    10.2    0        1.0    0         0      11,131
   where the slew miss was mended by an SLVT swap of its driver, then the full
   sign-off run with ``--record``, the own checks, the hand-off views and
   ``signoff run --release``. Figures from sign-off. Record "Closure run".
+- R7: ``make signoff THREADS=8`` as one command on a fresh clone of
+  b79646e with build/ linked to an empty folder. The flow ran from synthesis
+  to GDS, and its finished and final DEF had the same checksums as R6's.
+  A restart of the machine stopped it during the sign-off run, with every
+  check that had finished passing; its build was lost with the machine.
+  Figures from the flow's reports. Record "Closure run".
+- R8: ``make signoff THREADS=8`` as one command on a fresh clone of
+  4770e99 (the ECO stage's DRT-1231 fix and the GDS rule) with build/ linked
+  to an empty folder: the flow from synthesis to GDS, the full sign-off run
+  with ``--record``, the own checks and the hand-off views, then ``signoff
+  run --release`` on its build. Figures from sign-off. This is release 1.0.
+  Record "Closure run".
 - E1 to E4 are trials of the ECO stage on a copy of R3's routed database,
-  listed in the record "Closure run".
+  E5 and E6 on R5's and E7 on R8's, listed in the record "Closure run".
+  E7 is the only one with a full sign-off run (SIGNOFF PASS).
 
 
-runs/signoff.csv holds the main figures of run R6's full sign-off run, as
+runs/signoff.csv holds the main figures of run R8's full sign-off run, as
 ``signoff run signoff/cmp_lane.toml --record`` wrote them; later full runs
-compare against it (record check). runs/r3/ and runs/r6/ hold short
-excerpts of those runs' reports, each naming the file and command it comes
-from.
+compare against it (record check). runs/r3/, runs/r6/, runs/r8/ and runs/e7/ hold
+short excerpts of those runs' reports, each naming the file and command it
+comes from.
