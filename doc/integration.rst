@@ -4,20 +4,20 @@ Integration notes
 cmp_lane is one inline compression lane of a CXL memory expander, and the
 chip places four copies of it. It is a flat hard block in ASAP7, with a die
 of 267.786 x 179.280 um and a core of 263.466 x 174.960 um. It holds ten SRAM
-macros and 80,593 standard cells after routing in run R6, taps in and fill
+macros and 80,593 standard cells after routing in run R8, taps in and fill
 left out. It
 runs on core_clk at 1.0 GHz and makes mc_clk (500 MHz) and meta_clk
 (250 MHz) from it on the block. The host port faces west, the
 memory-controller port east and the metadata port north.
 
-The block is signed off at release 1.0. Run R6 ended its full sign-off run
-in SIGNOFF PASS, and the figures below come from its final database. Run
-R8, ``make signoff`` from a fresh clone of the release's commit (4770e99),
-built that database again and gave the same sign-off figures, clock report,
-final summaries and hand-off read-back, and its hand-off views are those of
-the release. Every figure below names its run. Pin spans and scan chains
-are the same in runs R3 and R6, whose placement and stitching were
-identical, and R8's scan chains have R6's lengths.
+The block is signed off at release 1.0, commit 4770e99. Run R8, ``make
+signoff`` from a fresh clone of that commit, ended its full sign-off run in
+SIGNOFF PASS, and the views below come from its final database. R8 built
+again the database of run R6, with the same sign-off figures, clock report,
+final summaries and hand-off read-back. Every figure below names its run.
+Pin spans and strap counts were read from R6's database; pin spans are the
+same in runs R3 and R6, whose placement and stitching were identical, and
+R8's scan chains have R6's lengths.
 
 Views
 -----
@@ -117,7 +117,8 @@ mc_clk    238.3   259.2    269.9   420, dividing gate included
 meta_clk  227.7   260.3    270.8   420, dividing gate included
 ========  ======  =======  ======  ================================
 
-The figures are run R6's, from ``make clock-report`` on the final database
+The figures are those of run R8, the release run, from ``make clock-report``
+on the final database
 with its SPEF, at SS and without the OCV derates, over every register and
 SRAM clock pin of the domain (11,100 registers and 8 SRAMs on core_clk,
 1,469 registers on mc_clk, 602 registers and 2 SRAMs on meta_clk). They
@@ -138,7 +139,7 @@ meta_clk   core_clk   9.6        80
 meta_clk   meta_clk   30.1       80
 =========  =========  =========  ================
 
-runs/r6/clock_report.txt holds the report with the pins of each worst
+runs/r8/clock_report.txt holds the report with the pins of each worst
 figure. The divider's rising edges were simulated in the same run
 (``make check-divider``): every meta_clk edge fell on an mc_clk edge and
 every mc_clk edge on a core_clk edge, with the first edges at E+2 and E+4 as
@@ -178,7 +179,7 @@ block.
 
 scan_clk is used only in test. test_mode selects it at the core_clk and
 ring_clk muxes and opens both dividing gates and every other clock gate, so
-every register shifts on scan_clk. In run R6 sign-off measured a mean
+every register shifts on scan_clk. In run R8 sign-off measured a mean
 scan_clk arrival of 326 ps at the port registers at SS.
 
 Resets
@@ -248,7 +249,7 @@ phase_mc, phase_meta                        core_clk  400 ps     600 ps     east
 every port in shift mode                    scan_clk  4,000 ps   6,000 ps   all
 ==========================================  ========  =========  =========  ===========
 
-In run R6 sign-off measured the mean clock arrival at the port registers at
+In run R8 sign-off measured the mean clock arrival at the port registers at
 SS as 279.5 ps for core_clk, 282.3 ps for mc_clk, 282.8 ps for meta_clk and
 142.6 ps for ring_clk.
 
@@ -305,7 +306,7 @@ VDD   1.12%      2%        0.88%
 VSS   1.64%      2%        0.36%
 ====  =========  ========  ================================
 
-These are run R6's sign-off figures (7.86 mV on VDD, 11.5 mV on VSS),
+These are run R8's sign-off figures (7.86 mV on VDD, 11.5 mV on VSS),
 static, at TT with the 90.2 mW of the workload run, 58.3 mW of it in the
 SRAMs. They assume an ideal supply at every M9 strap, so the chip must
 connect every one of them.
@@ -318,7 +319,7 @@ Each chain stays within one clock domain, so none needs a lock-up latch, and
 no chain ends on the first stage of a synchronizer.
 
 =====  ========  ================
-chain  domain    registers, R6
+chain  domain    registers, R8
 =====  ========  ================
 0      core_clk  2,220
 1      core_clk  2,220
@@ -332,18 +333,18 @@ total            13,351
 =====  ========  ================
 
 The scan flops have an inverted output only, so a chain with an odd number of
-registers (chain 5 in run R6) delivers its scan_in inverted at scan_out. Each
+registers (chain 5 in run R8) delivers its scan_in inverted at scan_out. Each
 scan_out is driven by the last register of its chain in every mode, so it
 toggles in functional operation as well.
 
 Shifting needs test_mode and scan_en high and scan_clk at up to 100 MHz.
-The longest chain needs 2,220 shifts in run R6, which is 22.2 us at 100 MHz.
+The longest chain needs 2,220 shifts in run R8, which is 22.2 us at 100 MHz.
 The shift mode SDC holds test_mode and scan_en at 1 and times every input and
 output with 4,000 ps outside the block on scan_clk, with 300 ps of setup
 uncertainty and 8 ps of hold uncertainty. The func mode SDC holds test_mode
 and scan_en at 0, so the chip must keep them low in functional operation.
 
-In run R6 ``make check-scan`` traced all eight chains on the final database
+In run R8 ``make check-scan`` traced all eight chains on the final database
 and shifted each one in a gate-level simulation of its shift path.
 
 Estimates and open items
@@ -355,15 +356,15 @@ Estimates and open items
   the SRAMs' power from their Liberty and from the specification's figures.
   No port arc of the Liberty models passes through an SRAM, since every port
   is registered next to its pins.
-- DRC was run on 98 of the die's 486 windows of 10 um in run R6, with 0
+- DRC was run on 98 of the die's 486 windows of 10 um in run R8, with 0
   markers. The kit has no sign-off deck, so sign-off runs the flow's KLayout
   deck, and on a die of this size it checks a fifth of the windows. 46,812
   markers in 17 rules that stock blocks break too were not judged.
-- LVS was clean in run R6 without device extraction, because the kit has no
+- LVS was clean in run R8 without device extraction, because the kit has no
   device deck. Sign-off held each cell's layout to its library's and traced
   the GDS's metal and vias to every cell pin. The SRAMs are black boxes with
   their LEF pins in both DRC and LVS.
-- Hold is met in both modes at every corner in run R6, and thinnest at FF
+- Hold is met in both modes at every corner in run R8, and thinnest at FF
   (+1.0 ps) on scan shift paths into SI pins.
 - The hand-off SDC refers each port budget to the register chosen at the
   slow corner, and sign-off chooses it again at each corner. Read back at
