@@ -50,7 +50,10 @@ Closed in this release:
   points beyond the line, stops. The ECO stage now routes those nets again
   with every round. The search names all four pins at which any of our
   routes had stopped, and a round on R5's database that had stopped there
-  routed to 0 violations (trials E5 and E6).
+  routed to 0 violations (trials E5 and E6). A round on R8's database (trial
+  E7, one buffer for the slew miss that R8 mends by a Vt swap) routed to 0
+  violations and its database passed the full sign-off run, so the stage's
+  repair path has run through sign-off once.
 - `make signoff` as one command from a fresh clone, to SIGNOFF PASS (R8).
 - The GDS follows the final database, so that a repair by the ECO stage is
   streamed in the same make run (4770e99).
@@ -64,7 +67,7 @@ Closed in this release:
 Still open:
 
 - Cuts that an ECO round's own detailed route makes inside a pin are not
-  prevented within that route (trial E6 left 36, which the next round would
+  prevented within that route (trials E6 and E7 left 36, which the next round would
   take again); the first detailed route runs the same risk and has not met
   it in runs R3, R5, R7 and R8.
 - DRC ran on 98 of the die's 486 windows, LVS without device extraction, and
