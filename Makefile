@@ -123,7 +123,17 @@ $(B)/3_2_repair.inputs: $(B)/3_1_gplace.odb FORCE
 $(B)/3_2_repair.odb: $(B)/3_2_repair.inputs
 	$(call run_openroad,3_2_repair)
 
-$(B)/3_place.inputs: $(B)/3_2_repair.odb FORCE
+# Spare cells go in after global placement, and the detailed placement legalizes them with the rest.
+SPARE_VARS = SPARE_PITCH SPARE_REACH SPARE_MACRO_CLEARANCE SPARE_GATES SPARE_REGISTERS PRIMARY_VT_TAG $(PLACE_VARS)
+
+$(B)/3_3_spares.inputs: $(B)/3_2_repair.odb FORCE
+	$(call inputs,$< flow/3_3_spares.tcl flow/clock_domains.tcl $(COMMON_TCL) $(SDC_FILES),$(SPARE_VARS))
+
+$(B)/3_3_spares.odb: $(B)/3_3_spares.inputs
+	$(call run_openroad,3_3_spares)
+	@grep -E '^spare (islands|cells)' $(B)/logs/3_3_spares.log
+
+$(B)/3_place.inputs: $(B)/3_3_spares.odb FORCE
 	$(call inputs,$< flow/3_place.tcl flow/report_timing.tcl $(COMMON_TCL) $(SDC_FILES),$(PLACE_VARS))
 
 $(B)/3_place.odb: $(B)/3_place.inputs
@@ -131,13 +141,14 @@ $(B)/3_place.odb: $(B)/3_place.inputs
 	@cat $(B)/reports/3_place_summary.rpt
 
 gplace: $(B)/3_1_gplace.odb
+spares: $(B)/3_3_spares.odb
 place: $(B)/3_place.odb
 
 # SCAN CHAINS
 SCAN_CHAIN_VARS = SCAN_CHAINS $(PLACE_VARS)
 
 $(B)/4_scan.inputs: $(B)/3_place.odb FORCE
-	$(call inputs,$< flow/4_scan.tcl flow/report_timing.tcl $(COMMON_TCL) $(SDC_FILES),$(SCAN_CHAIN_VARS))
+	$(call inputs,$< flow/4_scan.tcl flow/clock_domains.tcl flow/report_timing.tcl $(COMMON_TCL) $(SDC_FILES),$(SCAN_CHAIN_VARS))
 
 $(B)/4_scan.odb: $(B)/4_scan.inputs
 	$(call run_openroad,4_scan)
@@ -204,7 +215,7 @@ groute: $(B)/6_1_groute.odb
 route: $(B)/6_route.odb
 
 # FINISHING
-FINAL_VARS = FILL_CELLS HOLD_MARGIN ECO_HOLD_MARGIN HOLD_DELAY_CELLS $(PLACE_VARS)
+FINAL_VARS = FILL_CELLS HOLD_MARGIN ECO_HOLD_TARGET ECO_HOLD_MARGIN HOLD_DELAY_CELLS $(PLACE_VARS)
 ECO_VARS = $(FINAL_VARS) ECO_VT_SWAP
 
 $(B)/7_1_finish.inputs: $(B)/6_route.odb FORCE

@@ -1,5 +1,5 @@
 source flow/libs.tcl
-read_db $::env(BUILD_DIR)/3_2_repair.odb
+read_db $::env(BUILD_DIR)/3_3_spares.odb
 source flow/timing_setup.tcl
 
 detailed_placement

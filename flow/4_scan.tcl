@@ -7,38 +7,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# CLOCK DOMAINS
-# A register belongs to the root of its clock net. Clock gates and buffers are passed through,
-# except the dividing gates, which start mc_clk and meta_clk.
-set domain_roots [dict create \
-  u_clk_rst.u_core_mux.u_mux core_clk \
-  u_clk_rst.u_ring_mux.u_mux ring_clk \
-  u_clk_rst.u_mc_gate.u_icg mc_clk \
-  u_clk_rst.u_meta_gate.u_icg meta_clk]
-
-proc clock_domain {iterm} {
-  global domain_roots
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    if {[dict exists $domain_roots [$inst getName]]} {
-      return [dict get $domain_roots [$inst getName]]
-    }
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      break
-    }
-  }
-  error "no clock domain for [[$iterm getInst] getName]"
-}
+source flow/clock_domains.tcl
 
 set flops [dict create]
 foreach inst [$block getInsts] {
@@ -58,7 +27,7 @@ set chains_of [dict create]
 dict for {domain members} $flops {
   dict set chains_of $domain 1
 }
-for {set spare [expr {$chain_count - [dict size $flops]}]} {$spare > 0} {incr spare -1} {
+for {set extra [expr {$chain_count - [dict size $flops]}]} {$extra > 0} {incr extra -1} {
   set longest ""
   set longest_length 0
   dict for {domain members} $flops {

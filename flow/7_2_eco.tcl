@@ -29,9 +29,11 @@ if {$slow} {
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
 }
-set hold_paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+# Hold is repaired up to a target above zero, since flat timing at the chip's top reads a block's
+# internal hold a few picoseconds worse than the block alone.
+set hold_paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_TARGET)]
 set hold [llength $hold_paths]
-puts "routed database, $::env(ECO_MODE) mode at $::env(ECO_CORNER): $setup setup, $hold hold,\
+puts "routed database, $::env(ECO_MODE) mode at $::env(ECO_CORNER): $setup setup, $hold hold (under $::env(ECO_HOLD_TARGET) ps),\
   $slew slew and $capacitance capacitance violations"
 foreach path $hold_paths {
   puts [format "hold %8.1f ps  %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
@@ -196,9 +198,9 @@ write_spef $output.spef
 
 # TIMING AFTER THE ROUND
 read_spef $output.spef
-set after [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+set after [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_TARGET)]]
 set worst [find_timing_paths -path_delay min]
-puts [format "after the round: %d hold violations, worst hold %.1f ps" $after [get_property [lindex $worst 0] slack]]
+puts [format "after the round: %d hold endpoints under the target, worst hold %.1f ps" $after [get_property [lindex $worst 0] slack]]
 if {$slow} {
   set worst [find_timing_paths -path_delay max]
   puts [format "after the round: worst setup %.1f ps" [get_property [lindex $worst 0] slack]]

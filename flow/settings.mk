@@ -59,6 +59,15 @@ export TAP_DISTANCE = 25
 export PDN_M7_PITCH = 21.6
 export PDN_TOP_PITCH = 21.6
 
+# SPARE CELLS
+# Islands on a square grid, each with the gates that a small metal-only change needs, and spare
+# registers in every clock domain (see the specification, Spare cells).
+export SPARE_PITCH = 28
+export SPARE_REACH = 20
+export SPARE_MACRO_CLEARANCE = 2
+export SPARE_GATES = NAND2x1 NOR2x1 AND2x2 OR2x2 INVx1 INVx1 AOI21x1 OAI21x1 AOI22x1 AO22x1 BUFx2 TIEHIx1
+export SPARE_REGISTERS = core_clk 16 mc_clk 4 meta_clk 8 ring_clk 6
+
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
@@ -79,7 +88,10 @@ export HOLD_DELAY_CELLS = */HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R
 export FAST_CORNER = FF
 # The ECO stage repairs only what misses on extracted parasitics. Its margin is small: on run R3's
 # routed database, whose shift mode had 5 hold misses, a 15 ps margin put in 575 buffers.
-export ECO_HOLD_MARGIN = 5
+# Hold below ECO_HOLD_TARGET on the routed database is repaired to ECO_HOLD_MARGIN. Run R8's worst
+# hold was +1.0 ps at FF, on a scan input, and flat timing at a top can read hold 4 to 6 ps worse.
+export ECO_HOLD_TARGET = 5
+export ECO_HOLD_MARGIN = 8
 # A slew or capacitance miss alone is mended by an SLVT swap of its driver, which keeps the wires;
 # 0 sends it to the repair round instead (used to try the round's routing on a database that has
 # no other miss).
