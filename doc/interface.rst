@@ -206,8 +206,9 @@ Registers:
 ======  ============  ======  =========================================
 number  name          access  contents
 ======  ============  ======  =========================================
-0       ID            RO      0x434D0001
-1       CTRL          RW      bit 0 sample_enable, reset value 1
+0       ID            RO      0x434D0002 (0x434D0001 before release 1.1)
+1       CTRL          RW      bit 0 sample_enable, reset value 1;
+                              bit 1 raw_only, reset value 0
 2       INSTALL       RW      write bit 0 = 1 to request an install;
                               reads bit 0 = request pending
 3       STATUS        RO      bits 7..0 cur, 9..8 slot valid,
@@ -224,6 +225,24 @@ number  name          access  contents
 Other numbers read zero and ignore writes. Status values are copies in the
 ring_clk domain, refreshed by a request and acknowledge loop, and a read
 returns a value at most 1 us old. Writes reach their domain within 1 us.
+
+CTRL reads back both bits as written. Its other bits read zero and ignore
+writes.
+
+While CTRL.raw_only is 1, every write line is stored raw: two beats of plain
+data, a record with the raw flag set, a size of 512 bits and the two-beat
+flag, as for a line that does not fit. The setting applies per line. The core
+domain takes it from the ring with the handshake that carries sample_enable,
+and a line is stored raw when the setting held in the core domain is 1 at
+the edge that takes the line's first beat from E5 into P1, edge 6 of the
+encode pipeline (see the specification, Encode pipeline). A line is never split, and
+clearing the bit restores compression from the next line that starts after
+the clear arrives. Both reach the core domain within 1 us of the frame's last
+byte. A core_clk domain reset sets the core domain's copy to 0 until the next
+handshake round brings the register's value again. Forced raw lines are
+raw lines in every other respect: the tracker does not count them, their free
+events are ignored, and the sampler samples them as any other line. Throughput
+and latency are those of any raw line.
 
 Where requests meet
 -------------------

@@ -212,7 +212,8 @@ E3      CANDIDATES 32-bit subtracts, range and zero checks
 E4      compare tree on delta magnitude, way and code
 E5      field and size of four words into the packer
 P1      running offset and placement of the four fields of each beat
-P2      line size, raw decision, record, line into the line queue
+P2      line size, raw decision (size or CTRL.raw_only), record, line into
+        the line queue
 X       line into the mc_clk staging register at an mc_clk edge
 ======  ======================================================================
 
@@ -307,6 +308,19 @@ A raw line's record carries ``cur`` at encode time as its version, although
 the line has no header. A compressed line counts in ``live`` whether or not
 it used the dictionary, so the lines written before the first install, all
 of version 0, hold the second install until they are freed.
+
+Raw-only lines
+~~~~~~~~~~~~~~
+
+CTRL.raw_only (interface, Register ring) stores every line raw while it is
+set. It was added in release 1.1 as a metal-only ECO on spare cells (see
+Spare cells), so it is placed where it needs the fewest gates and no path
+with little slack. The core domain's copy is a register beside the ring's
+core handshake. The packer takes it into a register of its own with the
+line's first beat in P1, and ORs it with the size decision only where the
+line is committed to its queue entry, and in the enable that would overwrite
+the raw words with the compressed line. The size compare, whose path into
+the same registers is among the packer's longest, is left as it was.
 
 Sampling
 ~~~~~~~~
@@ -540,6 +554,36 @@ tree and repair buffers included, fill left out) beside the macros'
   edge, metadata ports, ring and phase_meta on the north edge east of the
   macros, clocks, resets and scan in the middle of the south edge. The east
   edge holds 552 pins on 175.0 um, one every 0.32 um, which is more than six M4 tracks.
+
+Spare cells
+-----------
+
+The base carries spare cells so that a late functional change can be made in
+metal alone. They are placed after global placement (flow stage
+3_3_spares) and legalized with the rest.
+
+- Gate islands stand on a 28 um square grid over the core. A grid point on a
+  macro (with 2 um of clearance) is dropped, and islands are then added at the
+  free core points farthest from any island until every point of free core
+  lies within 20 um of one. This gives 66 islands.
+- Each island holds NAND2x1, NOR2x1, AND2x2, OR2x2, two INVx1, AOI21x1,
+  OAI21x1, AOI22x1, AO22x1 (a multiplexer, with an inverter for the select),
+  BUFx2 and TIEHIx1, all LVT: 792 gates, 1.2% of the 65,000 logic cells. Every
+  input is tied low by the island's own TIELOx1, which also serves an ECO as
+  a constant 0, and every output is left open.
+- Gates, tie cells and tie nets are dont_touch, so that no repair sizes,
+  buffers or removes them.
+- Spare registers (SDFHx1) stand in every clock domain: 16 on core_clk, 4 on
+  mc_clk, 8 on meta_clk and 6 on ring_clk. Each domain's spares are spread
+  over that domain's own registers by farthest-point selection, so they lie
+  among the logic they would serve. They hang on the domain's clock root and
+  get their tree like any register, and the scan stitching puts them on the
+  chains of their domain. Their data input is tied low by a TIELOx1 of their
+  own. They are not dont_touch, since the tree builder stops on a dont_touch
+  register.
+
+The instances are named spare_islandN_M (gate M of island N, with
+spare_islandN_tie) and spare_DOMAIN_regN (with spare_DOMAIN_regN_tie).
 
 Power grid
 ----------

@@ -1,0 +1,189 @@
+--- a/rtl/reg_ring.sv
++++ b/rtl/reg_ring.sv
+@@ -16,6 +16,7 @@
+   input  logic [15:0] frame_errors,
+   output logic        install_request,
+   output logic        sample_enable,
++  output logic        raw_only,
+   output logic        frame_errors_clear,
+   input  logic [31:0] live [2],
+   input  logic [15:0] free_errors,
+@@ -23,9 +24,10 @@
+   output logic        free_errors_clear
+ );
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h434D_0001;
++  localparam logic [31:0] ID_VALUE = 32'h434D_0002;
+ 
+   // Command bits toward the core domain
++  localparam int COMMAND_RAW     = 3;
+   localparam int COMMAND_INSTALL = 2;
+   localparam int COMMAND_CLEAR   = 1;
+   localparam int COMMAND_ENABLE  = 0;
+@@ -36,12 +38,14 @@
+   logic        frame_target;
+   logic [7:0]  frame_register;
+   logic        write_lsb;
++  logic        write_raw_only;             // data bit 1, CTRL.raw_only
+   logic        write_strobe;
+   logic [31:0] read_data;
+   logic [31:0] register_value;
+ 
+   // RING REGISTERS
+   logic        ctrl_sample_enable;
++  logic        ctrl_raw_only;
+   logic        install_waiting;
+   logic        install_confirm;
+   logic        install_seen;
+@@ -50,7 +54,7 @@
+ 
+   // CORE HANDSHAKE
+   logic        core_req;
+-  logic [2:0]  core_command;
++  logic [3:0]  core_command;
+   logic        core_req_synced;
+   logic        core_ack;
+   logic [27:0] core_status;
+@@ -119,6 +123,7 @@
+     end
+     if (position == 3'd2) begin
+       write_lsb <= ring_in[0];
++      write_raw_only <= ring_in[1];
+     end
+   end
+ 
+@@ -129,7 +134,7 @@
+   always_comb begin
+     case (ring_in)
+       8'd0:    register_value = ID_VALUE;
+-      8'd1:    register_value = {31'd0, ctrl_sample_enable};
++      8'd1:    register_value = {30'd0, ctrl_raw_only, ctrl_sample_enable};
+       8'd2:    register_value = {31'd0, install_seen};
+       8'd3:    register_value = {19'd0, core_copy[11], meta_copy[80], install_seen, core_copy[9:0]};
+       8'd4:    register_value = meta_copy[31:0];
+@@ -146,12 +151,14 @@
+   always_ff @(posedge clk_ring) begin
+     if (!rst_ring_n) begin
+       ctrl_sample_enable  <= 1'b1;
++      ctrl_raw_only       <= 1'b0;
+       install_waiting     <= 1'b0;
+       frame_clear_waiting <= 1'b0;
+       free_clear_waiting  <= 1'b0;
+     end else begin
+       if (write_strobe && frame_register == 8'd1) begin
+         ctrl_sample_enable <= write_lsb;
++        ctrl_raw_only      <= write_raw_only;
+       end
+ 
+       if (write_strobe && frame_register == 8'd2 && write_lsb) begin
+@@ -196,6 +203,7 @@
+     if (!rst_ring_n) begin
+       core_command <= '0;
+     end else if (core_launch) begin
++      core_command[COMMAND_RAW]     <= ctrl_raw_only;
+       core_command[COMMAND_INSTALL] <= install_waiting;
+       core_command[COMMAND_CLEAR]   <= frame_clear_waiting;
+       core_command[COMMAND_ENABLE]  <= ctrl_sample_enable;
+@@ -221,6 +229,7 @@
+       install_request    <= 1'b0;
+       frame_errors_clear <= 1'b0;
+       sample_enable      <= 1'b1;
++      raw_only           <= 1'b0;
+     end else begin
+       install_request    <= 1'b0;
+       frame_errors_clear <= 1'b0;
+@@ -229,6 +238,7 @@
+         install_request    <= core_command[COMMAND_INSTALL];
+         frame_errors_clear <= core_command[COMMAND_CLEAR];
+         sample_enable      <= core_command[COMMAND_ENABLE];
++        raw_only           <= core_command[COMMAND_RAW];
+       end else if (!core_req_synced) begin
+         core_ack <= 1'b0;
+       end
+--- a/rtl/enc_pack.sv
++++ b/rtl/enc_pack.sv
+@@ -13,6 +13,7 @@
+   input  logic [5:0]   e5_size  [4],
+   input  logic [31:0]  e5_word  [4],
+   input  logic [7:0]   cur_version,
++  input  logic         raw_only,
+   output logic         line_valid,
+   input  logic         line_ready,
+   output logic [511:0] line_data,
+@@ -103,6 +104,8 @@
+   logic [9:0] size_next;
+   logic       raw_next;
+   logic       line_raw;
++  logic       line_raw_only;            // raw_only as the line's first beat entered P1
++  logic       line_stored_raw;
+ 
+   assign size_next = 10'(offset) + 10'(group_size);
+   assign raw_next = (size_next > 10'd512);
+@@ -114,6 +117,18 @@
+     end
+   end
+ 
++  // RAW BYPASS
++  // The setting is taken with the first beat and applied where the line is
++  // committed, off the path through the size compare. The next line's first
++  // beat can enter P1 at the commit edge, which still reads the old value.
++  always_ff @(posedge clk) begin
++    if (beat_valid && beat == 2'd0) begin
++      line_raw_only <= raw_only;
++    end
++  end
++
++  assign line_stored_raw = line_raw || line_raw_only;
++
+   // P1 REGISTERS
+   logic                   p1_valid;
+   logic [1:0]             p1_beat;
+@@ -194,7 +209,8 @@
+       end
+     end else begin
+       for (int entry = 0; entry < WR_LINES; entry++) begin
+-        data_enable[entry] <= beat_valid && (beat == 2'd3) && (fill_entry == ENTRY_BITS'(entry)) && !raw_next;
++        data_enable[entry] <= beat_valid && (beat == 2'd3) && (fill_entry == ENTRY_BITS'(entry)) && !raw_next
++                              && !line_raw_only;
+         for (int slice = 0; slice < 4; slice++) begin
+           word_enable[entry][slice] <= delay_valid[4] && (delay_beat[4] == 2'(slice))
+                                        && (fill_entry_next == ENTRY_BITS'(entry));
+@@ -231,9 +247,9 @@
+       if (line_commit && p1_entry == ENTRY_BITS'(entry)) begin
+         entry_tag[entry] <= p1_tag;
+         entry_version[entry] <= cur_version;
+-        entry_raw[entry] <= line_raw;
+-        entry_two[entry] <= line_raw || (line_size > 10'd256);
+-        entry_size[entry] <= line_raw ? 10'd512 : line_size;
++        entry_raw[entry] <= line_stored_raw;
++        entry_two[entry] <= line_stored_raw || (line_size > 10'd256);
++        entry_size[entry] <= line_stored_raw ? 10'd512 : line_size;
+       end
+     end
+   end
+--- a/rtl/cmp_lane.sv
++++ b/rtl/cmp_lane.sv
+@@ -136,6 +136,7 @@
+   logic         sample_valid;
+   logic [31:0]  sample_word;
+   logic         sample_enable;
++  logic         raw_only;
+   logic [15:0]  frame_errors;
+   logic         frame_errors_clear;
+ 
+@@ -265,6 +266,7 @@
+     .e5_size       (e5_size),
+     .e5_word       (e5_word),
+     .cur_version   (cur_version),
++    .raw_only      (raw_only),
+     .line_valid    (line_valid),
+     .line_ready    (line_ready),
+     .line_data     (line_data),
+@@ -475,6 +477,7 @@
+     .frame_errors       (frame_errors),
+     .install_request    (install_request),
+     .sample_enable      (sample_enable),
++    .raw_only           (raw_only),
+     .frame_errors_clear (frame_errors_clear),
+     .live               (live),
+     .free_errors        (free_errors),
