@@ -127,7 +127,11 @@ foreach site $sites {
 # Each domain's spares are spread over its own registers by farthest-point selection, so that a
 # register taken by an ECO sits among the logic it serves. They are left free of dont_touch,
 # because the tree builder stops on a dont_touch register (ODB-0370), and they join the scan
-# chains like every other register. The data input is tied low by a tie cell of its own.
+# chains like every other register. The data input is tied low by a tie cell of its own, except
+# behind the dividing clock gates: there a spare's data input follows its neighbour's, because
+# sign-off's equivalence check, which takes a gated register's clock gate as an enable, cannot
+# decide a register that holds its value while disabled and has no counterpart (seen on a trial
+# ECO: 12 spares on mc_clk and meta_clk undecided, all on core_clk and ring_clk proved).
 set registers [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -171,16 +175,20 @@ foreach {domain count} $::env(SPARE_REGISTERS) {
     lassign [$neighbour getLocation] x y
     set prefix spare_${domain}_reg$number
     set flop [new_cell $prefix SDFHx1_ASAP7_75t_$vt $x $y]
-    set tie [new_cell ${prefix}_tie TIELOx1_ASAP7_75t_$vt $x $y]
-    set tie_net [odb::dbNet_create $block ${prefix}_tie_low]
     set output_net [odb::dbNet_create $block ${prefix}_q]
-    [$tie findITerm L] connect $tie_net
-    [$flop findITerm D] connect $tie_net
+    if {$domain in $::env(SPARE_CLONED_DOMAINS)} {
+      [$flop findITerm D] connect [[$neighbour findITerm D] getNet]
+    } else {
+      set tie [new_cell ${prefix}_tie TIELOx1_ASAP7_75t_$vt $x $y]
+      set tie_net [odb::dbNet_create $block ${prefix}_tie_low]
+      [$tie findITerm L] connect $tie_net
+      [$flop findITerm D] connect $tie_net
+      lappend untouchable $tie $tie_net
+    }
     [$flop findITerm CLK] connect [dict get $root_nets $domain]
     [$flop findITerm SE] connect $enable_net
     [$flop findITerm QN] connect $output_net
     [$flop findITerm SI] connect $output_net
-    lappend untouchable $tie $tie_net
     puts [format "spare register %s at %.1f %.1f beside %s" $prefix [expr {$x / $dbu}] [expr {$y / $dbu}] [$neighbour getName]]
     incr number
     incr register_count

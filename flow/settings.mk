@@ -67,6 +67,7 @@ export SPARE_REACH = 20
 export SPARE_MACRO_CLEARANCE = 2
 export SPARE_GATES = NAND2x1 NOR2x1 AND2x2 OR2x2 INVx1 INVx1 AOI21x1 OAI21x1 AOI22x1 AO22x1 BUFx2 TIEHIx1
 export SPARE_REGISTERS = core_clk 16 mc_clk 4 meta_clk 8 ring_clk 6
+export SPARE_CLONED_DOMAINS = mc_clk meta_clk
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62

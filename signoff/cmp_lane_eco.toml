@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/eco/1_synth.v"
-odb = "build/eco/eco_final.odb"
-gds = "build/eco/eco_final.gds"
+odb = "build/eco/7_final.odb"
+gds = "build/eco/7_final.gds"
 
 # METAL-ONLY ECO (interface, Register ring; specification, Raw-only lines)
 [frozen]
@@ -114,6 +114,11 @@ reason = "request and acknowledge of the ring's four-phase handshakes with core_
 scheme = "qualified"
 from = ["u_reg_ring.core_command", "u_reg_ring.meta_command"]
 reason = "commands held by the ring while its request is high, taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["spare_ring_clk_reg*"]
+reason = "the raw_only command bit sits on a spare ring_clk register taken by the ECO; like the other command bits it is held while the request is high and taken on the synchronized request"
 
 
 [[crossing]]

@@ -1,6 +1,8 @@
 SIM_CHECK_DIR ?= build/sim
 SIM_KIT_DIR = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)/verilog/stdcell
-SIM_CHECK = timeout 300 python3 tests/sim/run_check.py
+SIM_DESIGN ?= design.json
+SIM_PLUSARGS ?=
+SIM_CHECK = timeout 300 python3 tests/sim/run_check.py --design $(SIM_DESIGN)
 
 .PHONY: check-divider check-divider-bad check-xprop check-xprop-bad
 
@@ -15,9 +17,9 @@ check-divider-bad:
 
 # FOUR-STATE RESET
 check-xprop:
-	$(SIM_CHECK) xprop --out $(SIM_CHECK_DIR)/xprop --kit-dir $(SIM_KIT_DIR)
+	$(SIM_CHECK) xprop --out $(SIM_CHECK_DIR)/xprop --kit-dir $(SIM_KIT_DIR) $(if $(SIM_PLUSARGS),--plusargs $(SIM_PLUSARGS))
 
 # The bad design leaves host_rd_last and host_rd_poison out of the core_clk reset.
 check-xprop-bad:
 	$(SIM_CHECK) xprop --out $(SIM_CHECK_DIR)/xprop_bad --kit-dir $(SIM_KIT_DIR) \
-	  --patch tests/cases/check_xprop_bad.patch --expect-fail 'host_rd_last is unknown'
+	  --patch tests/cases/check_xprop_bad.patch --expect-fail 'host_rd_last is unknown' $(if $(SIM_PLUSARGS),--plusargs $(SIM_PLUSARGS))

@@ -30,8 +30,8 @@ def stop(name, message):
     sys.exit(1)
 
 
-def design_sources(work, patches, name):
-    design = json.loads((ROOT / "design.json").read_text())
+def design_sources(work, patches, name, design_file):
+    design = json.loads((ROOT / design_file).read_text())
     relative = list(design["files"])
     relative += [f"rtl/models/{macro}.sv" for macro in design["macros"]]
     for path in relative:
@@ -63,6 +63,7 @@ def main():
     parser.add_argument("check", choices=sorted(BENCHES))
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--kit-dir", type=Path, required=True)
+    parser.add_argument("--design", default="design.json", help="design file, relative to the project")
     parser.add_argument("--patch", type=Path, action="append", default=[])
     parser.add_argument("--expect-fail", metavar="PATTERN",
                         help="pass only when the bench fails with an error line matching PATTERN")
@@ -91,7 +92,7 @@ def main():
     design_name = patches[-1].name if patches else "the design"
     work = args.out if args.out.is_absolute() else ROOT / args.out
     work.mkdir(parents=True, exist_ok=True)
-    sources = design_sources(work, patches, name)
+    sources = design_sources(work, patches, name, args.design)
 
     # COMPILE
     image = work / f"{bench}.vvp"

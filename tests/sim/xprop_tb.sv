@@ -286,6 +286,7 @@ module xprop_tb;
   logic [7:0]  frame_register;
   logic [31:0] frame_value;
   logic [31:0] id_value = 'x;
+  logic [31:0] expected_id = 32'h434D_0001;
 
   always @(posedge ring_clk) begin
     if (frame_index == 0 && ring_out[7] === 1'b1) begin
@@ -392,6 +393,8 @@ module xprop_tb;
   endtask
 
   initial begin
+    // Release 1.1 reads a new ID, given by the check's caller.
+    void'($value$plusargs("expected_id=%h", expected_id));
     if ($test$plusargs("vcd")) begin
       $dumpfile("xprop_tb.vcd");
       $dumpvars(0, dut);
@@ -416,7 +419,7 @@ module xprop_tb;
     line_batch(1);
     ring_read_sweep();
 
-    if (written_lines != LINES || records != LINES || read_beats != 4 * LINES || id_value !== 32'h434D_0001) begin
+    if (written_lines != LINES || records != LINES || read_beats != 4 * LINES || id_value !== expected_id) begin
       $display("ERROR traffic did not complete: %0d lines and %0d records written, %0d read beats, ID %h",
                written_lines, records, read_beats, id_value);
       errors = errors + 1;
