@@ -128,10 +128,11 @@ foreach site $sites {
 # register taken by an ECO sits among the logic it serves. They are left free of dont_touch,
 # because the tree builder stops on a dont_touch register (ODB-0370), and they join the scan
 # chains like every other register. The data input is tied low by a tie cell of its own, except
-# behind the dividing clock gates: there a spare's data input follows its neighbour's, because
-# sign-off's equivalence check, which takes a gated register's clock gate as an enable, cannot
-# decide a register that holds its value while disabled and has no counterpart (seen on a trial
-# ECO: 12 spares on mc_clk and meta_clk undecided, all on core_clk and ring_clk proved).
+# behind the dividing clock gates. Sign-off's equivalence checks take a gated register's clock gate
+# as an enable, and a spare there that holds its value while disabled matches nothing: on a trial
+# base the 12 spares on mc_clk and meta_clk were undecided, and the RTL comparison lost its register
+# pairing behind them (2,071 registers differing). With the data input following a neighbour's,
+# the spare is a clone, and both checks passed on the same database.
 set registers [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -177,7 +178,24 @@ foreach {domain count} $::env(SPARE_REGISTERS) {
     set flop [new_cell $prefix SDFHx1_ASAP7_75t_$vt $x $y]
     set output_net [odb::dbNet_create $block ${prefix}_q]
     if {$domain in $::env(SPARE_CLONED_DOMAINS)} {
-      [$flop findITerm D] connect [[$neighbour findITerm D] getNet]
+      # The nearest register whose data comes from a cell, so that no synchronizer or port input
+      # fans out to the spare.
+      set source ""
+      set source_distance inf
+      foreach inst $members {
+        set data [[$inst findITerm D] getNet]
+        if {[string match *_sync.stage* [$inst getName]] || $data eq "NULL" || [$data getFirstOutput] eq "NULL"} {
+          continue
+        }
+        lassign [$inst getLocation] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$distance < $source_distance} {
+          set source $inst
+          set source_distance $distance
+        }
+      }
+      [$flop findITerm D] connect [[$source findITerm D] getNet]
+      puts "spare register $prefix follows the data input of [$source getName]"
     } else {
       set tie [new_cell ${prefix}_tie TIELOx1_ASAP7_75t_$vt $x $y]
       set tie_net [odb::dbNet_create $block ${prefix}_tie_low]
