@@ -578,12 +578,21 @@ metal alone. They are placed after global placement (flow stage
   over that domain's own registers by farthest-point selection, so they lie
   among the logic they would serve. They hang on the domain's clock root and
   get their tree like any register, and the scan stitching puts them on the
-  chains of their domain. Their data input is tied low by a TIELOx1 of their
-  own. They are not dont_touch, since the tree builder stops on a dont_touch
-  register.
+  chains of their domain. On core_clk and ring_clk their data input is tied
+  low by a TIELOx1 of their own. They are not dont_touch, since the tree
+  builder stops on a dont_touch register.
+- On mc_clk and meta_clk a spare's data input follows that of the nearest
+  register fed by a cell (never a synchronizer stage or a port input), so the
+  spare is a clone of it. Sign-off's equivalence checks take the dividing
+  clock gate as an enable, and a spare there with a tied input holds its value
+  while disabled and matches no register. On a trial base its 12 such spares
+  were undecided and the RTL comparison lost its register pairing, while with
+  clones both checks passed (runs, Base with spare cells). An ECO that takes
+  such a spare reconnects its data input like any other.
 
 The instances are named spare_islandN_M (gate M of island N, with
-spare_islandN_tie) and spare_DOMAIN_regN (with spare_DOMAIN_regN_tie).
+spare_islandN_tie) and spare_DOMAIN_regN (with spare_DOMAIN_regN_tie on
+core_clk and ring_clk).
 
 Power grid
 ----------

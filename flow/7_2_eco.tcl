@@ -56,7 +56,15 @@ if {$::env(ECO_VT_SWAP) && $slew + $capacitance > 0 && $setup + $hold == 0} {
     if {![regexp {^(\S+)/(\S+)\s.*\(VIOLATED\)} $line match name pin]} {
       continue
     }
-    set net [[[$block findInst $name] findITerm $pin] getNet]
+    # The report prints names as the netlist has them, the database with its brackets escaped.
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no instance $name for the miss at $name/$pin"
+    }
+    set net [[$inst findITerm $pin] getNet]
     foreach iterm [$net getITerms] {
       set driver [$iterm getInst]
       set master [[$driver getMaster] getName]

@@ -692,6 +692,10 @@ def assign(arguments):
                "gates": {spare: [master, name] for spare, (master, name, pins) in placed.items()}},
               open(arguments.edits, "w"), indent=1)
     print(f"{len(placed)} spare gates and {len(spare_of)} spare registers taken, {len(created)} new nets")
+    for master in sorted(free_gates):
+        print(f"spares left: {master} {len(free_gates[master])}")
+    for domain in sorted(free_registers):
+        print(f"spare registers left: {domain} {len(free_registers[domain])}")
 
 
 # SPARE CELL LIBRARY
