@@ -2380,6 +2380,7 @@ module cmp_lane_tb;
   task automatic test_meta_reset();
     int tag;
     int free_tag;
+    longint mark;
     start_with_dictionary();
 
     step("free errors cleared by a meta reset");
@@ -2445,6 +2446,25 @@ module cmp_lane_tb;
     wait_read_drain("meta reset in an install");
     check_counters("after the meta reset in an install");
     read_back_all("meta reset");
+
+    // The install keeps its place, and the sampler, reset under a held
+    // freeze, streams its first row while table_ready is low.
+    step("meta reset during steps 4 to 6 of an install");
+    free_version(8'd1);
+    traffic(1'b1);
+    wait_core(200);
+    request_install();
+    mark = cyc;
+    while (write_hold_run < 30 && cyc - mark < 20000) @(posedge core_clk);
+    if (write_hold_run < 30)
+      fail("host intake was never held by the install");
+    meta_reset_pulse(4);
+    wait_install(8'd3, "install with a meta reset in steps 4 to 6");
+    traffic(1'b0);
+    wait_write_drain("meta reset in steps 4 to 6");
+    wait_read_drain("meta reset in steps 4 to 6");
+    check_counters("after the meta reset in steps 4 to 6");
+    read_back_all("meta reset in steps 4 to 6");
   endtask
 
   // TEST: RING RESET AND POWER-ON RESET
