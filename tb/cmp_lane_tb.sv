@@ -408,6 +408,8 @@ module cmp_lane_tb;
   int     core_reset_edges = 0;
   int     mc_reset_edges = 0;
   int     meta_reset_edges = 0;
+  int     meta_release_edges = 0;      // meta_clk edges since meta_rst_n was released
+  bit     meta_release_watch = 1'b0;
 
   // HOST WRITE DRIVER STATE
   wline_t hw_line;
@@ -922,6 +924,10 @@ module cmp_lane_tb;
       meta_reset_edges = meta_rst_n ? 0 : meta_reset_edges + 1;
       if (meta_reset_edges >= 4 && (meta_out_valid || meta_in_ready))
         fail($sformatf("meta_out_valid %0d meta_in_ready %0d during a meta_clk domain reset", meta_out_valid, meta_in_ready));
+      meta_release_edges = meta_rst_n ? meta_release_edges + 1 : 0;
+      if (meta_release_watch && meta_release_edges >= 1 && meta_release_edges <= 2 && (meta_out_valid || meta_in_ready))
+        fail($sformatf("meta_out_valid %0d meta_in_ready %0d at meta_clk edge %0d after meta_rst_n was released, inside its synchronizer",
+                       meta_out_valid, meta_in_ready, meta_release_edges));
     end
 
     if (!core_rst_n || !mc_rst_n)
@@ -2465,6 +2471,20 @@ module cmp_lane_tb;
     wait_read_drain("meta reset in steps 4 to 6");
     check_counters("after the meta reset in steps 4 to 6");
     read_back_all("meta reset in steps 4 to 6");
+
+    step("metadata ports closed for the two synchronizer edges after meta_rst_n is released");
+    meta_rst_drive = 1'b0;
+    wait_core(24);
+    for (int i = 0; i < 3; i++)
+      queue_free_event(8'd90 + 8'(i), 1'b0);
+    tag = queue_write(make_line(1));
+    while (!mem_state.exists(tag)) @(posedge core_clk);
+    meta_release_watch = 1'b1;
+    meta_rst_drive = 1'b1;
+    wait_free_drain();
+    wait_write_drain("record after the meta release");
+    meta_release_watch = 1'b0;
+    check_counters("free events after the meta release");
   endtask
 
   // TEST: RING RESET AND POWER-ON RESET
