@@ -2322,6 +2322,26 @@ module cmp_lane_tb;
       fail("no lines written after the fill reset");
     version_rule_cyc = NEVER;
     read_back_all("core reset");
+
+    // Only the metadata registers are read here. The core copies wait for
+    // the core handshake, which is held in reset.
+    step("metadata registers over the ring during a long core reset");
+    core_rst_drive = 1'b0;
+    wait_core(40);
+    tags.delete();
+    foreach (readable[i])
+      if (!mem_raw[readable[i]] && (mem_version[readable[i]] == cur_model || mem_version[readable[i]] == cur_model - 8'd1))
+        tags.push_back(readable[i]);
+    for (int i = 0; i < 6 && i < tags.size(); i++)
+      queue_free(tags[i]);
+    queue_free_event(8'd77, 1'b0);
+    queue_free_event(8'd78, 1'b0);
+    wait_free_drain();
+    settle_status();
+    expect_register(REG_LIVE0, live_model[0], "LIVE0 during a core reset");
+    expect_register(REG_LIVE1, live_model[1], "LIVE1 during a core reset");
+    expect_register(REG_FREE_ERRORS, free_error_model, "FREE_ERRORS during a core reset");
+    core_rst_drive = 1'b1;
   endtask
 
   // TEST: MC RESET
