@@ -2899,6 +2899,18 @@ module cmp_lane_tb;
     if (index_lines_seen == 0)
       fail("no line used the trained dictionary");
     read_back_all("ring");
+
+    // The scan clock muxes must ignore scan_clk at either level while
+    // test_mode is low.
+    step("scan_clk held high in functional mode");
+    scan_clk = 1'b1;
+    wait_core(20);
+    expect_register(REG_ID, 32'h434D_0001, "ID with scan_clk high");
+    ring_write(REG_CTRL, 32'd1);
+    expect_register(REG_CTRL, 32'd1, "CTRL with scan_clk high");
+    write_lines(40, 1);
+    wait_write_drain("lines with scan_clk high");
+    read_back_all("scan_clk high");
   endtask
 
   // MAIN
