@@ -11,8 +11,9 @@ tests are ``tests/test_model.py``.
 Bench runs
 ----------
 
-Each run is named by its plusargs. All twelve pass on the RTL, in about 5 s
-together (``signoff run signoff/cmp_lane.toml --only design,bench``).
+Each run is named by its plusargs. All twelve pass on the RTL, in 1.5 s of
+simulation together by the check's figure rtl_simulation_s, against 40 s
+(``signoff run signoff/cmp_lane.toml --only design,bench`` at 324ae99).
 
 ===================  ==========================================================
 run                  what it covers
@@ -29,18 +30,22 @@ test=install         install with the write path held and intake held between
                      beats, the last old line held at the host port, merged
                      requests, install in mid-traffic with its stall lengths
 test=core_reset      core reset in mid-traffic, during the encode copy fill, and
-                     between the beats of a read line
+                     between the beats of a read line; LIVE0, LIVE1 and
+                     FREE_ERRORS read over the ring during a 2 us core reset
 test=mc_reset        mc reset in mid-traffic, lines cut between beats, records and
                      lines one for one
 test=meta_reset      meta reset as a free is counted, with a record held in the
-                     queue, and during an install
+                     queue, during steps 1 to 3 and during steps 4 to 6 of an
+                     install; metadata ports closed at the two meta_clk edges
+                     that a release takes through the synchronizer
 test=ring_reset_por  ring reset, power-on reset in mid-traffic, reset order
 test=backpressure    random valid and ready on every port, with an install
 test=poison          invalid slot, unknown version, more than 512 bits, wrong beat
                      count, raw flag on a one-beat line
 test=tracker         free errors, raw frees ignored, live counts
 test=ring            every register, frames for other lanes, back-to-back frames,
-                     counter clears, sample_enable off
+                     counter clears, sample_enable off, ring and line traffic
+                     with scan_clk held high in functional mode
 ===================  ==========================================================
 
 Every run also checks, every cycle, the phase outputs against each other,
