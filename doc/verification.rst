@@ -137,6 +137,8 @@ Not run
 
 The scan check simulates each chain's shift cone rather than the whole
 netlist, with every functional input of the cone unknown. No mode of the
-sign-off run captures through a scan flop's D pin on scan_clk; the shift
-mode's hold on the ring handshake's D pins is timed and missed (see
-signoff/pending), and no capture-mode simulation was run.
+sign-off run captures through a scan flop's D pin on scan_clk, and no
+capture-mode simulation was run. Hold in shift mode is timed and met. In
+run R8's sign-off, hold was met in both modes at every corner. The worst
+slack was +1.0 ps at FF, on a scan shift path into an SI pin, and
+signoff/pending holds no row for it.
