@@ -65,18 +65,42 @@ install memory read hold (cycles)  146       none
 Mutants and coverage
 --------------------
 
-``signoff run signoff/cmp_lane.toml --only coverage,mutants`` at the commit
-that added the last bench cases gave:
+The figures below were taken at 324ae99, the last bench change, with
+``signoff run signoff/cmp_lane.toml --only coverage,mutants`` (coverage and
+the default draw) and ``signoff run signoff/cmp_lane.toml --only mutants
+--seed 2`` (a second draw).
 
-- lines 99.9% (1,035 of 1,036) and branches 99.1% (451 of 455), against 90%;
-- mutants over all modules 28 of 30 caught, in control logic 18 of 20.
+=========================  ==============  ==============  =====
+figure                     default draw    seed 2          bar
+=========================  ==============  ==============  =====
+mutants, all modules       28 of 30        27 of 30        26
+mutants, control logic     18 of 20        18 of 20        14
+lines                      1,035 of 1,036                  90%
+branches                   452 of 455                      90%
+=========================  ==============  ==============  =====
 
-A draw with ``--seed 2`` on an earlier bench caught 25 of 30, under the bar
-of 26. That draw was not repeated on the final bench.
+Before those bench changes, at a5692cc, the default draw gave the same
+mutant figures and the seed-2 draw caught 25 of 30 over all modules, under
+the bar, and 17 of 20 in control logic. Three of its survivors are now
+caught.
 
-Four survivors of the default draw cannot change any port under inputs the
-interface allows, by the following reasoning. They stand as listed
-weaknesses.
+- ``clk_mux.sv:16``, the scan select stuck at 1 on the scan clock pin of the
+  ring clock mux. test=ring holds scan_clk high in functional mode, which
+  stops the ring.
+- ``rst_sync.sv:18``, the meta_clk reset synchronizer bypassed. test=meta_reset
+  sees meta_in_ready high inside the two synchronizer edges after a release.
+- ``reg_ring.sv:313``, the metadata copy loaded with the core handshake.
+  test=core_reset reads stale LIVE0 and FREE_ERRORS during its long core
+  reset.
+
+The survivors below cannot change any port under inputs the interface
+allows, by the following reasoning. They stand as listed weaknesses. For
+each of them a copy of the bench that prints every output port at every
+core_clk edge gave the same trace with and without the mutant over the
+twelve runs. The one exception is ``reg_ring.sv:239``, whose newer status
+ends a status poll in test=meta_reset earlier.
+
+Default draw:
 
 - ``dict_install.sv:250``, por_n stuck at 1 in the fill reset. The domain
   resets are asserted whenever por_rst_n is, and the mutant differs for one
@@ -84,10 +108,48 @@ weaknesses.
 - ``enc_lane.sv:117``, ``~change`` inverted in lane 0. The changed term only
   matters where the entry's bits 10..8 are 7, and a way-2 entry always has
   them equal to 2 or holds zero.
-- ``sampler.sv:135``, ``!table_valid`` stuck at 0. It matters only on the first
-  row of a stream, when the install has just made table_ready high.
+- ``sampler.sv:135``, ``!table_valid`` stuck at 0. The term matters only when
+  a row reaches the table output while table_valid and table_ready are both
+  low. In step 3 table_ready rises one core cycle after the freeze, at least
+  two meta_clk edges before the first row, and nothing lowers it before that
+  row is taken. The case arises only when a meta_clk domain reset in steps 4
+  to 6 restarts the stream under the held freeze, which test=meta_reset now
+  does. The mutant then holds row 0 where the design holds row 1, but no row
+  is taken outside step 3, and the stream is cleared when the freeze falls.
 - ``reg_ring.sv:239``, core_ack inverted. The status snapshot is taken a few
   core cycles later, which the interface's "at most 1 us old" allows.
+
+Seed 2:
+
+- ``reg_ring.sv:289``, the meta_clk snapshot condition inverted. The status
+  register then follows the counts at every meta_clk edge but the one that
+  raises meta_ack, so the copy that the ring takes is newer than the
+  snapshot and never older. It changes while the ring samples it, which
+  matters only with the timing of a real synchronizer.
+- ``cmp_lane.sv:354``, bank_wr_req stuck at 1 in bank 3's write enable, which
+  then follows the grant alone. A grant comes two cycles after its request,
+  which is held until granted, so a grant without a request needs a
+  meta_clk domain reset that restarts the install within those two cycles.
+  The extra write goes to the slot under install, which is invalid from
+  step 2, falls in an unpacker bubble where no lookup meets it, and is
+  written again by the restarted step 3 before the slot becomes valid.
+- ``enc_lane.sv:117``, bit 15 of ``upper ^ lower`` stuck at 0 in
+  ``~change[position]`` in lane 3. The one-above test loses a term, so it can
+  only pass more pairs. A pair that only the mutant passes shares a bucket
+  only when the entry's bits 31..8 are the complement of the word's, with
+  the word's bits 14..8 zero, which puts 7 in the entry's bits 10..8. Way 7
+  is not searched with CANDIDATES at 6, an entry of way k has k there or is
+  zero, and a zero entry gives no such pair.
+- ``sampler.sv:63``, bit 4 of the next value of init_row inverted. The
+  initialization then writes row n for odd n and row n with bit 4 inverted
+  for even n, which is still every row once, and it ends on row 255 after
+  256 writes, so sampler_ready rises at the same edge. init_row is not used
+  after that.
+- ``dec_unpack.sv:137``, direct_new stuck at 0. A second beat that arrives in
+  the cycle its line starts then passes through the beat queue and reaches
+  the line register one cycle later. The line's first group issues in that
+  next cycle either way and reads only the first beat, since the fields of
+  words 0 to 3 end below bit 256, and a cut marker still poisons that group.
 
 Own checks
 ----------
