@@ -204,3 +204,12 @@ capture-mode simulation was run. Hold in shift mode is timed and met. In
 run R8's sign-off, hold was met in both modes at every corner. The worst
 slack was +1.0 ps at FF, on a scan shift path into an SI pin, and
 signoff/pending holds no row for it.
+
+No run reads STATUS or FRAME_ERRORS while the core_clk domain is held in
+reset for more than 1 us, and test=core_reset reads only the metadata
+registers during its long core reset. The core copies are refreshed only
+through the core handshake, which is held in reset with the domain. In a
+copy of the bench, FRAME_ERRORS read 2 about 3 us into a core reset that had
+cleared it. The interface's rule that a read is at most 1 us old makes no
+exception for this, so the interface or the design must change, and the
+miss stands here until then.
