@@ -166,9 +166,10 @@ check-divider       every meta_clk edge on an mc_clk edge,      meta_clk enable 
 check-xprop         no control output unknown after reset,      host_rd_last and host_rd_poison
                     with traffic and an install, four-state     left out of the core reset
                     (Icarus)
-check-floorplan     utilization, SLVT share, the fixed outline, M9 as top layer, an 8 um channel,
-                    channels, pin sides, macro orientation,     a core 250 um wide
-                    keep-outs, scan flops, routing layers
+check-floorplan     utilization, SLVT share, the fixed          M9 as top layer, an 8 um channel,
+                    outline, channels, pin sides, macro         a core 250 um wide
+                    orientation, keep-outs, scan flops,
+                    routing layers
 clock-report        insertion delay and skew per domain         limits of 100 ps and 5 ps
                     against 350, 420 and 80 ps
 check-scan          all eight chains traced and shifted at      one flop bypassed on chain 3
