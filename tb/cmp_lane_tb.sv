@@ -408,6 +408,8 @@ module cmp_lane_tb;
   int     core_reset_edges = 0;
   int     mc_reset_edges = 0;
   int     meta_reset_edges = 0;
+  int     meta_release_edges = 0;      // meta_clk edges since meta_rst_n was released
+  bit     meta_release_watch = 1'b0;
 
   // HOST WRITE DRIVER STATE
   wline_t hw_line;
@@ -922,6 +924,10 @@ module cmp_lane_tb;
       meta_reset_edges = meta_rst_n ? 0 : meta_reset_edges + 1;
       if (meta_reset_edges >= 4 && (meta_out_valid || meta_in_ready))
         fail($sformatf("meta_out_valid %0d meta_in_ready %0d during a meta_clk domain reset", meta_out_valid, meta_in_ready));
+      meta_release_edges = meta_rst_n ? meta_release_edges + 1 : 0;
+      if (meta_release_watch && meta_release_edges >= 1 && meta_release_edges <= 2 && (meta_out_valid || meta_in_ready))
+        fail($sformatf("meta_out_valid %0d meta_in_ready %0d at meta_clk edge %0d after meta_rst_n was released, inside its synchronizer",
+                       meta_out_valid, meta_in_ready, meta_release_edges));
     end
 
     if (!core_rst_n || !mc_rst_n)
@@ -2316,6 +2322,26 @@ module cmp_lane_tb;
       fail("no lines written after the fill reset");
     version_rule_cyc = NEVER;
     read_back_all("core reset");
+
+    // Only the metadata registers are read here. The core copies wait for
+    // the core handshake, which is held in reset.
+    step("metadata registers over the ring during a long core reset");
+    core_rst_drive = 1'b0;
+    wait_core(40);
+    tags.delete();
+    foreach (readable[i])
+      if (!mem_raw[readable[i]] && (mem_version[readable[i]] == cur_model || mem_version[readable[i]] == cur_model - 8'd1))
+        tags.push_back(readable[i]);
+    for (int i = 0; i < 6 && i < tags.size(); i++)
+      queue_free(tags[i]);
+    queue_free_event(8'd77, 1'b0);
+    queue_free_event(8'd78, 1'b0);
+    wait_free_drain();
+    settle_status();
+    expect_register(REG_LIVE0, live_model[0], "LIVE0 during a core reset");
+    expect_register(REG_LIVE1, live_model[1], "LIVE1 during a core reset");
+    expect_register(REG_FREE_ERRORS, free_error_model, "FREE_ERRORS during a core reset");
+    core_rst_drive = 1'b1;
   endtask
 
   // TEST: MC RESET
@@ -2380,6 +2406,7 @@ module cmp_lane_tb;
   task automatic test_meta_reset();
     int tag;
     int free_tag;
+    longint mark;
     start_with_dictionary();
 
     step("free errors cleared by a meta reset");
@@ -2445,6 +2472,39 @@ module cmp_lane_tb;
     wait_read_drain("meta reset in an install");
     check_counters("after the meta reset in an install");
     read_back_all("meta reset");
+
+    // The install keeps its place, and the sampler, reset under a held
+    // freeze, streams its first row while table_ready is low.
+    step("meta reset during steps 4 to 6 of an install");
+    free_version(8'd1);
+    traffic(1'b1);
+    wait_core(200);
+    request_install();
+    mark = cyc;
+    while (write_hold_run < 30 && cyc - mark < 20000) @(posedge core_clk);
+    if (write_hold_run < 30)
+      fail("host intake was never held by the install");
+    meta_reset_pulse(4);
+    wait_install(8'd3, "install with a meta reset in steps 4 to 6");
+    traffic(1'b0);
+    wait_write_drain("meta reset in steps 4 to 6");
+    wait_read_drain("meta reset in steps 4 to 6");
+    check_counters("after the meta reset in steps 4 to 6");
+    read_back_all("meta reset in steps 4 to 6");
+
+    step("metadata ports closed for the two synchronizer edges after meta_rst_n is released");
+    meta_rst_drive = 1'b0;
+    wait_core(24);
+    for (int i = 0; i < 3; i++)
+      queue_free_event(8'd90 + 8'(i), 1'b0);
+    tag = queue_write(make_line(1));
+    while (!mem_state.exists(tag)) @(posedge core_clk);
+    meta_release_watch = 1'b1;
+    meta_rst_drive = 1'b1;
+    wait_free_drain();
+    wait_write_drain("record after the meta release");
+    meta_release_watch = 1'b0;
+    check_counters("free events after the meta release");
   endtask
 
   // TEST: RING RESET AND POWER-ON RESET
@@ -2839,6 +2899,18 @@ module cmp_lane_tb;
     if (index_lines_seen == 0)
       fail("no line used the trained dictionary");
     read_back_all("ring");
+
+    // The scan clock muxes must ignore scan_clk at either level while
+    // test_mode is low.
+    step("scan_clk held high in functional mode");
+    scan_clk = 1'b1;
+    wait_core(20);
+    expect_register(REG_ID, 32'h434D_0001, "ID with scan_clk high");
+    ring_write(REG_CTRL, 32'd1);
+    expect_register(REG_CTRL, 32'd1, "CTRL with scan_clk high");
+    write_lines(40, 1);
+    wait_write_drain("lines with scan_clk high");
+    read_back_all("scan_clk high");
   endtask
 
   // MAIN
