@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements alone. A
-second review of the plan followed with six more cases. Each row below is a fault that was shown on a
+second review of the plan followed with six more cases, and the change of
+release 1.1 (CTRL.raw_only as a metal-only ECO on spare cells) had a review
+of its own. Each row below is a fault that was shown on a
 concrete case, with the fix taken into the specification and the test or run
 that covers it. Bench runs are named by their plusargs (``test=...``).
 
@@ -72,4 +74,55 @@ S5    After a core reset the second beat of a     medium    mc_if keeps read fra
 S6    The divided-clock ports had neither their   medium    phase_mc and phase_meta         check-divider; the bench checks the
       clock nor its phase at the boundary.                  outputs, with the exact delay   phase outputs every cycle
                                                             from por_rst_n release.
+====  ==========================================  ========  ==============================  ==================================
+
+Release 1.1 review
+------------------
+
+The specification of CTRL.raw_only, the spare cells and the ECO flow were
+reviewed on the ECO RTL and on a placed base with spares, before the ECO was
+routed. Cases that came out right (a CTRL write during a round in flight,
+two writes in back-to-back frames, lines already in E0 to E5, throughput,
+latency, record fields, an install across the change) are not listed.
+
+====  ==========================================  ========  ==============================  ==================================
+id    failing case                                severity  fix                             covered by
+====  ==========================================  ========  ==============================  ==================================
+S7    A core reset of 1 to 30 cycles reset the    medium    The core copy of raw_only is    ECO bench, test=ring: core resets
+      core copy of raw_only to 0, and up to six             reset by por_rst_n alone. The   with raw_only set, every line after
+      lines after it were compressed while                  same window for sample_enable   the release raw; the sample_enable
+      CTRL.raw_only read 1.                                 is release 1.0 RTL and is now   window is not tested
+                                                            stated in the specification.
+S8    A ring reset alone left the core's copy of  low       Interface states that the core  ECO bench, test=ring: ring reset
+      raw_only unspecified during and after the             keeps the delivered value       with raw_only set
+      reset.                                                until the first round after
+                                                            it.
+S9    A line started before a clear but entering  low       One rule for set and clear:     ECO bench, test=ring: one switch
+      P1 after it was raw by one sentence and               from the first line whose       point each way
+      compressed by the other.                              first beat enters P1 after
+                                                            arrival.
+S10   The derived patch put raw_only on the size  high      The ECO RTL gates the           slack report of the patch's pins
+      compare path into data_enable, about                  registered data_enable where    (before and after) and sign-off
+      300 ps more, from +220 ps to an estimated             it enables the entry write,     slack on the ECO database
+      -26 to -78 ps after routing.                          which has reg-to-reg slack.
+S11   The 20 um reach holds for one gate of each  medium    Not changed in release 1.1, as  listed as a weakness with the
+      type. The ECO took 60 gates from many                 the islands are base layers. A  distances of the routed ECO
+      islands, 39 of them more than 20 um from              later base should carry two or
+      their pins, and left no free OR2 within               three of each two-input gate.
+      50 um of the ring's core handshake.
+S12   On a 0.25 um scan the farthest free core    low       The specification gives both    plan, Spare cells
+      point is 20.7 um from an island, not the              figures.
+      20.0 um of the flow's 2 um samples.
+S13   A second ECO derived on the release 1.1     medium    The next ECO is derived from    integration notes, Metal-only ECO
+      database would take the five registers                the base's database with the
+      that the first one placed on spares for               cumulative RTL.
+      new ones and run out of ring_clk spares.
+S14   A clone behind the dividing gates follows   low       The specification states it:    plan, Spare cells
+      a register of mc_rd_data, so a port input             one more load on the input
+      feeds the spare through its buffer.                   buffer.
+S15   The clones rested on a trial that no run    low       The trial is recorded with its  runs, record "Base with spare
+      record described.                                     equivalence figures.            cells"
+S16   The core copy of raw_only was assigned a    low       New registers are placed by     ECO patch report
+      spare 64 um from the handshake while one              their inputs that a single net
+      16 um away stayed free.                               of the base carries.
 ====  ==========================================  ========  ==============================  ==================================

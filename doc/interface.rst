@@ -225,6 +225,10 @@ number  name          access  contents
 Other numbers read zero and ignore writes. Status values are copies in the
 ring_clk domain, refreshed by a request and acknowledge loop, and a read
 returns a value at most 1 us old. Writes reach their domain within 1 us.
+Both hold while the domain is out of reset. A domain held in reset answers
+no request, so its copies (STATUS and FRAME_ERRORS for core_clk, LIVE0,
+LIVE1 and FREE_ERRORS for meta_clk) keep the values taken before the reset,
+and a write to it waits, until the first round after the reset ends.
 
 CTRL reads back both bits as written. Its other bits read zero and ignore
 writes.
@@ -235,11 +239,13 @@ flag, as for a line that does not fit. The setting applies per line. The core
 domain takes it from the ring with the handshake that carries sample_enable,
 and a line is stored raw when the setting held in the core domain is 1 at
 the edge that takes the line's first beat from E5 into P1, edge 6 of the
-encode pipeline (see the specification, Encode pipeline). A line is never split, and
-clearing the bit restores compression from the next line that starts after
-the clear arrives. Both reach the core domain within 1 us of the frame's last
-byte. A core_clk domain reset sets the core domain's copy to 0 until the next
-handshake round brings the register's value again. Forced raw lines are
+encode pipeline (see the specification, Encode pipeline). A line is never
+split. Setting and clearing the bit both apply from the first line whose
+first beat enters P1 after the new value arrives, which is within 1 us of the
+frame's last byte. The core domain's copy is reset by por_rst_n alone: a
+core_clk domain reset keeps the value delivered before it, and so does a
+ring_clk domain reset, until the first handshake round after that reset
+ends brings CTRL's reset value. Forced raw lines are
 raw lines in every other respect: the tracker does not count them, their free
 events are ignored, and the sampler samples them as any other line. Throughput
 and latency are those of any raw line.

@@ -315,12 +315,14 @@ Raw-only lines
 CTRL.raw_only (interface, Register ring) stores every line raw while it is
 set. It was added in release 1.1 as a metal-only ECO on spare cells (see
 Spare cells), so it is placed where it needs the fewest gates and no path
-with little slack. The core domain's copy is a register beside the ring's
-core handshake. The packer takes it into a register of its own with the
-line's first beat in P1, and ORs it with the size decision only where the
-line is committed to its queue entry, and in the enable that would overwrite
-the raw words with the compressed line. The size compare, whose path into
-the same registers is among the packer's longest, is left as it was.
+with little slack. The core domain's copy is a register on the ring's core
+handshake, reset by por_rst_n alone. The packer takes it into a register of
+its own with the line's first beat in P1 and applies it in P2 only: it is
+ORed with the registered size decision where the line is committed to its
+queue entry, and it gates the registered write enable (data_enable) that
+would overwrite the raw words with the compressed line. The size compare,
+whose path into data_enable is among the packer's longest, is left as it
+was.
 
 Sampling
 ~~~~~~~~
@@ -332,6 +334,14 @@ CTRL.sample_enable is set. The sampler drops it while its tables are being
 initialized, while it is frozen by an install, or while meta_clk is in reset.
 Samples arrive at most once every 16 core cycles, and the sampler finishes
 each update within 12, so no other sample is ever dropped.
+
+The core domain's copy of sample_enable is reset to 1 by a core_clk domain
+reset and takes CTRL's value again with the first handshake round after
+the reset ends. A short core reset can end just after the ring saw an
+acknowledge, and that round then starts only when the ring's acknowledge
+synchronizer has cleared, up to about 30 core cycles after the release, so
+the first lines after such a reset can be sampled while CTRL.sample_enable
+is 0.
 
 For a sampled word w the sampler reads entry ``e = {bucket(w), w[10:8]}`` of
 both tables, with value V and count C, and writes back
@@ -582,8 +592,10 @@ metal alone. They are placed after global placement (flow stage
   low by a TIELOx1 of their own. They are not dont_touch, since the tree
   builder stops on a dont_touch register.
 - On mc_clk and meta_clk a spare's data input follows that of the nearest
-  register fed by a cell (never a synchronizer stage or a port input), so the
-  spare is a clone of it. Sign-off's equivalence checks take the dividing
+  register whose data net is driven by a cell and which is no synchronizer
+  stage, so the spare is a clone of it. Through an input buffer such a net
+  can still come from a port (spare_mc_clk_reg2 clones a register of
+  mc_rd_data), which adds one load to that buffer. Sign-off's equivalence checks take the dividing
   clock gate as an enable, and a spare there with a tied input holds its value
   while disabled and matches no register. On a trial base its 12 such spares
   were undecided and the RTL comparison lost its register pairing, while with

@@ -211,6 +211,7 @@ reset for more than 1 us, and test=core_reset reads only the metadata
 registers during its long core reset. The core copies are refreshed only
 through the core handshake, which is held in reset with the domain. In a
 copy of the bench, FRAME_ERRORS read 2 about 3 us into a core reset that had
-cleared it. The interface's rule that a read is at most 1 us old makes no
-exception for this, so the interface or the design must change, and the
-miss stands here until then.
+cleared it. The interface's rule that a read is at most 1 us old made no
+exception for this. The interface now states that a domain's copies keep
+their values while it is held in reset, but no bench run checks those stale
+values yet.

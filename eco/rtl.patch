@@ -1,6 +1,14 @@
 --- a/rtl/reg_ring.sv
 +++ b/rtl/reg_ring.sv
-@@ -16,6 +16,7 @@
+@@ -4,6 +4,7 @@
+   input  logic        rst_ring_n,
+   input  logic        clk_core,
+   input  logic        rst_core_n,
++  input  logic        por_core_n,
+   input  logic        clk_meta,
+   input  logic        rst_meta_n,
+   input  logic        scan_en,
+@@ -16,6 +17,7 @@
    input  logic [15:0] frame_errors,
    output logic        install_request,
    output logic        sample_enable,
@@ -8,7 +16,7 @@
    output logic        frame_errors_clear,
    input  logic [31:0] live [2],
    input  logic [15:0] free_errors,
-@@ -23,9 +24,10 @@
+@@ -23,9 +25,10 @@
    output logic        free_errors_clear
  );
  
@@ -20,7 +28,7 @@
    localparam int COMMAND_INSTALL = 2;
    localparam int COMMAND_CLEAR   = 1;
    localparam int COMMAND_ENABLE  = 0;
-@@ -36,12 +38,14 @@
+@@ -36,12 +39,14 @@
    logic        frame_target;
    logic [7:0]  frame_register;
    logic        write_lsb;
@@ -35,7 +43,7 @@
    logic        install_waiting;
    logic        install_confirm;
    logic        install_seen;
-@@ -50,7 +54,7 @@
+@@ -50,7 +55,7 @@
  
    // CORE HANDSHAKE
    logic        core_req;
@@ -44,7 +52,7 @@
    logic        core_req_synced;
    logic        core_ack;
    logic [27:0] core_status;
-@@ -119,6 +123,7 @@
+@@ -119,6 +124,7 @@
      end
      if (position == 3'd2) begin
        write_lsb <= ring_in[0];
@@ -52,7 +60,7 @@
      end
    end
  
-@@ -129,7 +134,7 @@
+@@ -129,7 +135,7 @@
    always_comb begin
      case (ring_in)
        8'd0:    register_value = ID_VALUE;
@@ -61,7 +69,7 @@
        8'd2:    register_value = {31'd0, install_seen};
        8'd3:    register_value = {19'd0, core_copy[11], meta_copy[80], install_seen, core_copy[9:0]};
        8'd4:    register_value = meta_copy[31:0];
-@@ -146,12 +151,14 @@
+@@ -146,12 +152,14 @@
    always_ff @(posedge clk_ring) begin
      if (!rst_ring_n) begin
        ctrl_sample_enable  <= 1'b1;
@@ -76,7 +84,7 @@
        end
  
        if (write_strobe && frame_register == 8'd2 && write_lsb) begin
-@@ -196,6 +203,7 @@
+@@ -196,6 +204,7 @@
      if (!rst_ring_n) begin
        core_command <= '0;
      end else if (core_launch) begin
@@ -84,22 +92,23 @@
        core_command[COMMAND_INSTALL] <= install_waiting;
        core_command[COMMAND_CLEAR]   <= frame_clear_waiting;
        core_command[COMMAND_ENABLE]  <= ctrl_sample_enable;
-@@ -221,6 +229,7 @@
-       install_request    <= 1'b0;
-       frame_errors_clear <= 1'b0;
-       sample_enable      <= 1'b1;
-+      raw_only           <= 1'b0;
-     end else begin
-       install_request    <= 1'b0;
-       frame_errors_clear <= 1'b0;
-@@ -229,6 +238,7 @@
-         install_request    <= core_command[COMMAND_INSTALL];
-         frame_errors_clear <= core_command[COMMAND_CLEAR];
-         sample_enable      <= core_command[COMMAND_ENABLE];
-+        raw_only           <= core_command[COMMAND_RAW];
-       end else if (!core_req_synced) begin
-         core_ack <= 1'b0;
-       end
+@@ -235,6 +244,16 @@
+     end
+   end
+ 
++  // The raw_only copy is reset by por_rst_n alone, so that a core reset keeps
++  // the value delivered before it and no line after the reset escapes it.
++  always_ff @(posedge clk_core) begin
++    if (!por_core_n) begin
++      raw_only <= 1'b0;
++    end else if (rst_core_n && core_req_synced && !core_ack) begin
++      raw_only <= core_command[COMMAND_RAW];
++    end
++  end
++
+   always_ff @(posedge clk_core) begin
+     if (core_req_synced && !core_ack) begin
+       core_status <= {frame_errors, fill_flag, install_pending, slot_valid, cur_version};
 --- a/rtl/enc_pack.sv
 +++ b/rtl/enc_pack.sv
 @@ -13,6 +13,7 @@
@@ -119,14 +128,15 @@
  
    assign size_next = 10'(offset) + 10'(group_size);
    assign raw_next = (size_next > 10'd512);
-@@ -114,6 +117,18 @@
+@@ -114,6 +117,19 @@
      end
    end
  
 +  // RAW BYPASS
-+  // The setting is taken with the first beat and applied where the line is
-+  // committed, off the path through the size compare. The next line's first
-+  // beat can enter P1 at the commit edge, which still reads the old value.
++  // The setting is taken with the first beat and applied in P2, where the
++  // line is committed and the compressed line would overwrite the raw words,
++  // off the path through the size compare. The next line's first beat can
++  // enter P1 at the commit edge, which still reads the old value.
 +  always_ff @(posedge clk) begin
 +    if (beat_valid && beat == 2'd0) begin
 +      line_raw_only <= raw_only;
@@ -138,16 +148,15 @@
    // P1 REGISTERS
    logic                   p1_valid;
    logic [1:0]             p1_beat;
-@@ -194,7 +209,8 @@
-       end
-     end else begin
-       for (int entry = 0; entry < WR_LINES; entry++) begin
--        data_enable[entry] <= beat_valid && (beat == 2'd3) && (fill_entry == ENTRY_BITS'(entry)) && !raw_next;
-+        data_enable[entry] <= beat_valid && (beat == 2'd3) && (fill_entry == ENTRY_BITS'(entry)) && !raw_next
-+                              && !line_raw_only;
+@@ -219,7 +235,7 @@
+ 
+   always_ff @(posedge clk) begin
+     for (int entry = 0; entry < WR_LINES; entry++) begin
+-      if (data_enable[entry]) begin
++      if (data_enable[entry] && !line_raw_only) begin
+         entry_data[entry] <= line_bits;
+       end else begin
          for (int slice = 0; slice < 4; slice++) begin
-           word_enable[entry][slice] <= delay_valid[4] && (delay_beat[4] == 2'(slice))
-                                        && (fill_entry_next == ENTRY_BITS'(entry));
 @@ -231,9 +247,9 @@
        if (line_commit && p1_entry == ENTRY_BITS'(entry)) begin
          entry_tag[entry] <= p1_tag;
@@ -179,7 +188,15 @@
      .line_valid    (line_valid),
      .line_ready    (line_ready),
      .line_data     (line_data),
-@@ -475,6 +477,7 @@
+@@ -463,6 +465,7 @@
+     .rst_ring_n         (rst_ring_n),
+     .clk_core           (clk_core),
+     .rst_core_n         (rst_core_n),
++    .por_core_n         (por_n),
+     .clk_meta           (clk_meta),
+     .rst_meta_n         (rst_meta_n),
+     .scan_en            (scan_en),
+@@ -475,6 +478,7 @@
      .frame_errors       (frame_errors),
      .install_request    (install_request),
      .sample_enable      (sample_enable),

@@ -335,62 +335,76 @@ def derive(arguments):
     goal = {base_registers[key]: new_sim.value(new.instances[new_registers[key]][3]["D"]) for key in changed}
     rewires = []
     remaining = set(goal)
+
+    def known(net):
+        if new_sim.value(net) in carriers:
+            return True
+        driver = new.driver.get(net)
+        if not driver or driver[0] == "PORT":
+            return False
+        master = new.instances[driver[0]][0]
+        return master.startswith(("TIEHI", "TIELO")) or (is_register(master) and base_name(driver[0]) in added)
+
+    # Candidate points of change: a net that the base lacks, made by one gate from nets that the
+    # base has (or new registers), whose loads in the base take it in place of one of those nets.
     frontier = []
     seen_nets = set()
     stack = [new.instances[new_registers[key]][3]["D"] for key in changed]
     while stack:
         net = stack.pop()
-        if net in seen_nets:
+        if net in seen_nets or known(net):
             continue
         seen_nets.add(net)
-        if new_sim.value(net) in carriers:
-            continue
         driver = new.driver.get(net)
         if not driver or driver[0] == "PORT" or is_register(new.instances[driver[0]][0]):
             continue
         name, pin = driver
         master, _, _, pins = new.instances[name]
         inputs = [pins[input_pin] for input_pin in cells[master]["inputs"] if input_pin in pins]
-        known = [item for item in inputs if new_sim.value(item) in carriers]
-        if known:
-            frontier.append((net, known))
+        if all(known(item) for item in inputs):
+            frontier.append((net, [item for item in inputs if new_sim.value(item) in carriers]))
         stack.extend(inputs)
 
-    for net, known in frontier:
-        if not remaining:
-            break
+    def trial_rewire(net, database_net):
+        loads = [load for load in base.loads.get(database_net, []) if not load[0].startswith("spare_")]
+        reach = {load: reached([load]) for load in loads}
+        chosen = [load for load in loads if reach[load] and
+                  all(point[0] in remaining and point[1] == "D" for point in reach[load])]
+        if not chosen:
+            return None
+        points = set().union(*(reach[load] for load in chosen))
         new_value = new_sim.value(net)
-        for item in known:
-            for database_net in carriers[new_sim.value(item)]:
-                inverted = database_net.startswith("~")
-                database_net = database_net.lstrip("~")
-                loads = [load for load in base.loads.get(database_net, []) if not load[0].startswith("spare_")]
-                if not loads:
-                    continue
-                reach = {load: reached([load]) for load in loads}
-                chosen = [load for load in loads if all(point[0] in remaining and point[1] == "D" for point in reach[load])]
-                if not chosen:
-                    continue
-                points = set().union(*(reach[load] for load in chosen))
-                for value in (new_value, MASK ^ new_value):
-                    trial = Simulator(base, cells, states, inputs, held)
-                    affected = fanout_nets(chosen)
-                    trial.values = {key: item_value for key, item_value in base_sim.values.items() if key not in affected}
-                    trial.overrides = {load: value for load in chosen}
-                    if all(trial.value(base.instances[name][3]["D"]) == goal[name] for name, _ in points):
-                        rewires.append({"net": net, "inverted": value != new_value, "loads": chosen})
-                        remaining -= {name for name, _ in points}
-                        base_sim.values = trial.values
-                        base_sim.overrides.update(trial.overrides)
-                        print(f"rewire: {len(chosen)} loads of {database_net} take a new net, "
-                              f"{len(points)} registers mended")
-                        break
-                else:
-                    continue
-                break
-            else:
-                continue
-            break
+        for value in (new_value, MASK ^ new_value):
+            trial = Simulator(base, cells, states, inputs, held)
+            affected = fanout_nets(chosen)
+            trial.values = {key: item_value for key, item_value in base_sim.values.items() if key not in affected}
+            trial.overrides = dict(base_sim.overrides)
+            trial.overrides.update({load: value for load in chosen})
+            if all(trial.value(base.instances[name][3]["D"]) == goal[name] for name, _ in points):
+                return {"net": net, "inverted": value != new_value, "loads": chosen, "points": points,
+                        "trial": trial, "database_net": database_net}
+        return None
+
+    candidates = []
+    for net, items in frontier:
+        for item in items:
+            for database_net in carriers[new_sim.value(item)][:20]:
+                result = trial_rewire(net, database_net.lstrip("~"))
+                if result:
+                    candidates.append(result)
+    candidates.sort(key=lambda item: -len(item["points"]))
+    for candidate in candidates:
+        if not {name for name, _ in candidate["points"]} <= remaining:
+            continue
+        result = trial_rewire(candidate["net"], candidate["database_net"])
+        if not result:
+            continue
+        rewires.append(result)
+        remaining -= {name for name, _ in result["points"]}
+        base_sim.values = result["trial"].values
+        base_sim.overrides = result["trial"].overrides
+        print(f"rewire: {len(result['loads'])} loads of {result['database_net']} take a new net, "
+              f"{len(result['points'])} registers mended")
     changed_by_cone = [key for key in changed if base_registers[key] in remaining]
     print(f"registers mended by rewiring: {len(changed) - len(changed_by_cone)}, by their own cone: {len(changed_by_cone)}")
 
@@ -588,8 +602,10 @@ def assign(arguments):
     spare_of = {}
     port_of = {key: port for port, key in patch["outputs"].items()}
     for key in patch["added"]:
-        own = patch["cones"][port_of[key]]
-        points = [net_place(patch["inputs"][port]["nets"][0]) for port in own if "nets" in patch["inputs"][port]]
+        # Inputs that many nets of the database carry (a buffered reset, say) say nothing of place.
+        own = [port for port in patch["cones"][port_of[key]] if "nets" in patch["inputs"][port]]
+        single = [port for port in own if len(patch["inputs"][port]["nets"]) == 1]
+        points = [net_place(patch["inputs"][port]["nets"][0]) for port in single or own]
         for port, inputs in patch["cones"].items():
             if any(patch["inputs"][item].get("register") == key for item in inputs) and port in target_place:
                 points.append(target_place[port])

@@ -465,6 +465,7 @@ module cmp_lane #(
     .rst_ring_n         (rst_ring_n),
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_n),
+    .por_core_n         (por_n),
     .clk_meta           (clk_meta),
     .rst_meta_n         (rst_meta_n),
     .scan_en            (scan_en),

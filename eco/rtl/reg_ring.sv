@@ -4,6 +4,7 @@ module reg_ring (
   input  logic        rst_ring_n,
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        por_core_n,
   input  logic        clk_meta,
   input  logic        rst_meta_n,
   input  logic        scan_en,
@@ -229,7 +230,6 @@ module reg_ring (
       install_request    <= 1'b0;
       frame_errors_clear <= 1'b0;
       sample_enable      <= 1'b1;
-      raw_only           <= 1'b0;
     end else begin
       install_request    <= 1'b0;
       frame_errors_clear <= 1'b0;
@@ -238,10 +238,19 @@ module reg_ring (
         install_request    <= core_command[COMMAND_INSTALL];
         frame_errors_clear <= core_command[COMMAND_CLEAR];
         sample_enable      <= core_command[COMMAND_ENABLE];
-        raw_only           <= core_command[COMMAND_RAW];
       end else if (!core_req_synced) begin
         core_ack <= 1'b0;
       end
+    end
+  end
+
+  // The raw_only copy is reset by por_rst_n alone, so that a core reset keeps
+  // the value delivered before it and no line after the reset escapes it.
+  always_ff @(posedge clk_core) begin
+    if (!por_core_n) begin
+      raw_only <= 1'b0;
+    end else if (rst_core_n && core_req_synced && !core_ack) begin
+      raw_only <= core_command[COMMAND_RAW];
     end
   end
 
