@@ -84,6 +84,125 @@ weaknesses.
 - ``reg_ring.sv:239``, core_ack inverted. The status snapshot is taken a few
   core cycles later, which the interface's "at most 1 us old" allows.
 
+Release 1.1 bench
+-----------------
+
+The ECO bench (``eco/tb/cmp_lane_tb.sv``) is the base bench with
+``eco/tb.patch`` applied. It expects ID 0x434D0002 wherever the base bench
+reads ID, and it adds a raw_only phase at the end of test=ring, the run that
+already covers CTRL. The twelve runs of ``eco/design.json`` are unchanged.
+
+During the phase the host writes one-beat lines back to back, each with at
+most six nonzero words, so that every one of them is stored compressed while
+raw_only is clear. Background reads run alongside. For each CTRL write the
+bench takes the core cycle at which the lane samples the frame's first byte
+and the cycle at which it samples the last. A line is placed by the cycle at
+which its first beat was accepted. For each change of the setting we require
+that
+
+- lines accepted before the frame's first byte keep the old setting,
+- lines accepted more than 1 us plus 8 cycles after the last byte have the
+  new one, and
+- the lines in between switch from the old setting to the new one exactly
+  once.
+
+A forced raw line must also pass the bench's raw line checks (raw flag, size
+512, two-beat flag, two beats of plain data), with the one check that a raw
+line could not have fitted left out for the phase's lines.
+
+================================  ==============================================
+step                              what it checks
+================================  ==============================================
+CTRL read-back                    bit 1 reads back as written with bit 0 either
+                                  way, bits 31..2 read zero
+raw_only set in mid-traffic       the switch rule above
+install of version 3              requested with raw_only set, and raw_only is
+                                  cleared while the install holds host intake.
+                                  Lines accepted before the INSTALL frame carry
+                                  version 2 and lines accepted after the
+                                  install version 3, forced raw lines included,
+                                  with one switch between
+ring reset with raw_only set      CTRL reads 1 after the reset, and lines are
+                                  compressed again from 1 us after the release
+core reset with raw_only set      lines are raw again from 1 us after the
+                                  release
+core reset inside a ring reset    lines accepted after the core reset are
+                                  compressed, since no handshake round can
+                                  bring raw_only back
+last set and clear                the switch rule, and the throughput window
+forced raw latency                four lines written alone with raw_only set
+                                  are raw, encode latency at most 14 cycles
+end of phase                      every line read back exact at the host port,
+                                  LIVE0 and LIVE1 grown by the compressed lines
+                                  only, freeing the forced raw lines changes
+                                  neither count nor FREE_ERRORS, freeing the
+                                  rest returns both counts to their values
+                                  before the phase
+================================  ==============================================
+
+Three windows of write traffic give the throughput figure: 400 cycles before
+the first set to 1,600 cycles after it, 1,600 cycles after the install, and
+400 cycles before the last clear to 1,600 cycles after it. The figure is the
+worst of the three.
+
+=================================  ========  ======
+figure (test=ring)                 measured  limit
+=================================  ========  ======
+raw_only_wr_cycles_per_line        4.000     4
+raw_only_enc_latency_cycles        13        14
+lines written in the phase         4,621     none
+forced raw lines among them        2,429     none
+=================================  ========  ======
+
+``signoff run signoff/cmp_lane_eco.toml --only lock,design,bench`` passes all
+twelve runs on the ECO RTL. The runs take 2.5 s together, of which test=ring
+takes 0.65 s for 100 us of simulated time (33 us before the phase).
+
+Each fault below was planted in a copy of ``eco/rtl`` outside the
+repository, and the twelve runs were repeated on it.
+
+=================================  ================  ==========================================
+fault                              failing runs      first message
+=================================  ================  ==========================================
+raw_only ignored by the packer     test=ring         line written with raw_only set was not
+                                                     stored raw
+raw_only taken with the last beat  test=ring         raw line: memory data differs from the
+                                                     host data
+ID left at 0x434D0001              all twelve        ID: register 0 reads 434d0001, expected
+                                                     434d0002
+CTRL bit 1 not read back           test=ring         CTRL with raw_only: register 1 reads
+                                                     00000001, expected 00000003
+compressed data written for a      test=ring         raw line: memory data differs from the
+forced raw line                                      host data
+size 512 not forced                test=ring         raw line: record size 187
+CTRL.raw_only not reset by the     test=ring         CTRL after a ring reset with raw_only set:
+ring reset                                           register 1 reads 00000003
+core copy not reset by the core    test=ring         line accepted in cycle 48293: raw flag 1,
+reset                                                expected 0
+=================================  ================  ==========================================
+
+The core copy fault needs the step with a core reset inside a ring reset.
+After a core reset alone a handshake round restores the copy within a few
+cycles, and the lines show no difference.
+
+``signoff run signoff/cmp_lane_eco.toml --only coverage,mutants`` on the ECO
+bench gave:
+
+- lines 99.9% (1,045 of 1,046) and branches 99.1% (453 of 457), against 90%;
+- mutants over all modules 28 of 30 caught, in control logic 18 of 20.
+
+The survivors are the four of the base listed above, with
+``reg_ring.sv:239`` now at line 249 of ``eco/rtl/reg_ring.sv``. The draw put
+no mutant in the lines that the ECO changes, so the planted faults above stand
+for those lines.
+
+Two things stay unchecked. The sampler is not shown to sample forced raw
+lines, because the ring run has no sampler model. The core domain's copy of
+raw_only cannot be seen at the ports, so a lane that takes the setting a few
+cycles away from edge 6 of the encode pipeline passes as long as it does not
+split a line. The interface gives no bound for the setting after a ring or a
+core reset, and the bench applies the 1 us of a write there as well.
+
 Own checks
 ----------
 
