@@ -300,13 +300,15 @@ dump_netlist = DUMP_INPUT=$(1) DUMP_OUTPUT=$(2) $(OPENROAD_PYTHON) flow/eco_dump
                { tail -20 $(E)/logs/$(notdir $(2)).log; exit 1; }
 
 $(E)/rtl.inputs: FORCE
-	$(call inputs,eco/rtl.patch $(addprefix eco/rtl/,$(ECO_CHANGED)) $(BASE_RTL_FILES),)
+	$(call inputs,eco/rtl.patch eco/tb.patch $(addprefix eco/rtl/,$(ECO_CHANGED)) eco/tb/cmp_lane_tb.sv $(BASE_RTL_FILES) tb/cmp_lane_tb.sv,)
 
+# The bench's patch is held to the ECO bench the same way.
 $(E)/rtl.stamp: $(E)/rtl.inputs
-	rm -rf $(E)/rtl && mkdir -p $(E) && cp -r rtl $(E)/rtl
+	rm -rf $(E)/rtl $(E)/tb && mkdir -p $(E) && cp -r rtl $(E)/rtl && cp -r tb $(E)/tb
 	patch -s -d $(E) -p1 < eco/rtl.patch
-	@for file in $(ECO_CHANGED); do \
-	   cmp -s $(E)/rtl/$$file eco/rtl/$$file || { echo "eco/rtl/$$file differs from rtl/$$file with eco/rtl.patch"; exit 1; }; \
+	patch -s -d $(E) -p1 < eco/tb.patch
+	@for file in $(addprefix rtl/,$(ECO_CHANGED)) tb/cmp_lane_tb.sv; do \
+	   cmp -s $(E)/$$file eco/$$file || { echo "eco/$$file differs from $$file with its patch"; exit 1; }; \
 	 done
 	touch $@
 
