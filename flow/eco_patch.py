@@ -406,6 +406,7 @@ def derive(arguments):
         print(f"rewire: {len(result['loads'])} loads of {result['database_net']} take a new net, "
               f"{len(result['points'])} registers mended")
     changed_by_cone = [key for key in changed if base_registers[key] in remaining]
+    behind_rewires = fanout_nets([load for rewire in rewires for load in rewire["loads"]])
     print(f"registers mended by rewiring: {len(changed) - len(changed_by_cone)}, by their own cone: {len(changed_by_cone)}")
 
     # CONES
@@ -480,12 +481,16 @@ def derive(arguments):
             names[net] = port
             continue
         port = f"i{len(inputs_of)}"
-        plain = [candidate for candidate in leaf[1] if not candidate.startswith("~")]
+        # A net behind a rewired load would close a loop through the patch.
+        allowed = [candidate for candidate in leaf[1] if candidate.lstrip("~") not in behind_rewires]
+        if not allowed:
+            fail(f"every net of the database with the function of {net} lies behind a rewired load")
+        plain = [candidate for candidate in allowed if not candidate.startswith("~")]
         if plain:
             inputs_of[port] = {"nets": plain}
             names[net] = port
         else:
-            inputs_of[port] = {"nets": [candidate[1:] for candidate in leaf[1]]}
+            inputs_of[port] = {"nets": [candidate[1:] for candidate in allowed]}
             names[net] = f"(~{port})"
     for net, (name, master, pin, pins) in gates.items():
         function = cells[master]["outputs"][pin]
