@@ -22,10 +22,10 @@ foreach connection [dict get $edits connections] {
   }
 }
 foreach pin [lsort -unique $pins] {
-  set path [find_timing_paths -through $pin -path_delay max]
-  if {[llength $path]} {
-    puts [format "slack %s %.1f" [get_full_name $pin] [get_property [lindex $path 0] slack]]
-  } else {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "INF" || $slack eq ""} {
     puts [format "slack %s unconstrained" [get_full_name $pin]]
+  } else {
+    puts [format "slack %s %.1f" [get_full_name $pin] $slack]
   }
 }
