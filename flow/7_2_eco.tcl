@@ -21,14 +21,14 @@ if {$::env(ECO_MODE) eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   set_false_path -hold -from [get_ports scan_in*]
 }
+# Slew and capacitance are judged at both corners: in run R10 the scan enable pins of host_if met
+# the slew limit at SS (0.311 ns) and missed it at FF (0.327 ns).
 set setup 0
-set slew 0
-set capacitance 0
 if {$slow} {
   set setup [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
-  set slew [sta::max_slew_violation_count]
-  set capacitance [sta::max_capacitance_violation_count]
 }
+set slew [sta::max_slew_violation_count]
+set capacitance [sta::max_capacitance_violation_count]
 # Hold is repaired up to a target above zero, since flat timing at the chip's top reads a block's
 # internal hold a few picoseconds worse than the block alone.
 set hold_paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_TARGET)]

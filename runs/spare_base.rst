@@ -1,0 +1,86 @@
+Base with spare cells
+=====================
+
+Release 1.0 had no spare cells, so any functional change would have moved
+its base layers. This record covers the base of release 1.1: spare cells
+placed after global placement (specification, Spare cells), a hold target of
++5 ps on the routed database, the trial run R9 and run R10, the base half of
+``make signoff`` from a fresh clone. The RTL is e09d4ad's, unchanged.
+
+Spare stage and hold target
+---------------------------
+
+Stage 3_3_spares puts 66 islands of 12 dont_touch gates (792 gates) and 34
+spare registers into the globally placed database, and the detailed
+placement of stage 3_place legalizes them with the rest. The scan stitching
+finds the spare registers by their clock root like any other register::
+
+    spare islands: 66, farthest free core point 20.0 um from an island
+    spare cells: 792 gates in 66 islands, 34 registers
+    chain 5: mc_clk, 1473 registers        (1,469 in run R8)
+    chain 7: ring_clk, 186 registers       (180 in run R8)
+
+At placement the spares cost nothing measurable: on run R8's global
+placement, core_clk slack was -64.0 ps with and without them, and the cell
+area rose from 10,452.6 to 10,539.6 um2 (51.4% to 51.6%).
+
+Run R8's worst hold was +1.0 ps at FF, on a scan shift path into an SI pin.
+With its parasitics and a 5% derate, only two endpoints lay under +5 ps in
+either mode (0.99 and 4.99 ps) and 13 under +10 ps, all of them SI pins but
+one SRAM chip enable. The ECO stage now repairs hold below ECO_HOLD_TARGET
+(5 ps) to ECO_HOLD_MARGIN (8 ps) in each of its four sessions.
+
+Trial run R9: spares with tied inputs
+-------------------------------------
+
+Run R9 was ``make final THREADS=8`` on a fresh clone of e4cbde2. Every spare
+register had its data input tied low. Global route gave core_clk -0.7 ps
+(R8: -4.1 ps), detailed route ended at 0 violations, and the ECO stage's
+first session repaired one hold endpoint under the target (3.5 ps on an SI
+pin) with three buffers, routed to 0 violations and read +8.5 ps after it.
+Its slow shift session then stopped::
+
+    routed database, shift mode at SS: 0 setup, 0 hold (under 5 ps), 3 slew and 0 capacitance violations
+    Error: 7_2_eco.tcl, 79 invalid command name "NULL"
+
+The slew report names ``g_enc[1].u_enc_lane.e2_entry[3][18]$_DFF_P_/SI``,
+while the database holds that register with its brackets escaped, so the
+look-up for the Vt swap found no instance. The stage now tries the escaped
+name and fails with a message where neither exists (c2cbd6f). R9's slow
+session was rerun with that fix and the run finished: the Vt swap mended
+the three slew misses, and the final summaries read core_clk +252.4 ps at
+FF with 2.0 ps of hold on the flow's own estimate.
+
+On R9's database sign-off's equivalence checks showed that a tied spare
+behind a dividing clock gate cannot be judged. ``signoff run --only
+equiv,rtl`` on a copy of the database, once as built and once with the 12
+spares on mc_clk and meta_clk changed to follow a neighbour's data input:
+
+==========================  ================================  ==================
+check                       tied inputs                       clones
+==========================  ================================  ==================
+equiv                       error: 12 of 13,385 registers     6 of 6 items pass
+                            undecided (the 12 spares)
+rtl                         fail: 2,071 of 13,135 registers   6 of 6 items pass
+                            and 272 of 499 outputs differ
+==========================  ================================  ==================
+
+The checks take a gated register's clock gate as an enable. A spare there
+holds its value while the gate is closed, and with no counterpart in the
+RTL it matched nothing; the RTL comparison then lost its pairing of
+u_clk_rst.en_mc, en_meta and the divide counter, and every register behind
+them differed. The spares on core_clk and ring_clk, with no clock gate,
+were proved. The flow now makes the spares on mc_clk and meta_clk clones
+(413ed5e), and the first fresh clone, started before that change, was
+stopped at its clock tree stage.
+
+Run R10
+-------
+
+Run R10 is ``make signoff THREADS=8`` on a fresh clone of 413ed5e, with
+build/ linked to an empty folder. Commits c2cbd6f to 7577c1c were pulled
+into its checkout while it ran, before each of the stages that they change
+had started (the ECO stage's slew look-up, the ECO bench, the ECO patch);
+no stage that had run had an input changed.
+
+R10_FIGURES
