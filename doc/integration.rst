@@ -347,6 +347,40 @@ and scan_en at 0, so the chip must keep them low in functional operation.
 In run R8 ``make check-scan`` traced all eight chains on the final database
 and shifted each one in a gate-level simulation of its shift path.
 
+Metal-only ECO
+--------------
+
+Release 1.1 is the base (release 1.0's RTL with spare cells, see the
+specification, Spare cells) plus one metal-only ECO, CTRL.raw_only and ID
+0x434D0002 (interface, Register ring). The base's cells, their places and
+fill are unchanged; only wires and vias differ, and sign-off's frozen check
+holds the ECO database to the base's (run R10: ECO_FROZEN_FIGURES).
+
+The next metal ECO is made the same way:
+
+- Copy each RTL file to change into eco/rtl, edit the copy and write
+  eco/rtl.patch (``diff -u`` against rtl/, as in the repository); do the
+  same for the bench in eco/tb and eco/tb.patch. ``make`` applies the
+  patches to copies and fails if a copy differs from eco/.
+- Derive the patch from the base's routed database, with the cumulative ECO
+  RTL (release 1.1's change and the new one), never from release 1.1's
+  database: the derivation sets spare registers aside by name, so on the
+  ECO database it would take the five that release 1.1 uses for new ones.
+- Give the new ECO's nets a prefix of their own (ECO_PREFIX).
+- ``make eco-final`` synthesizes, derives (flow/eco_patch.py), maps onto
+  the spare types (flow/eco_map.tcl), places and routes (flow/eco_route.tcl),
+  streams the GDS and writes the slack of every pin the patch connects,
+  base against ECO (build/eco/reports/eco_slack.rpt).
+- Sign off with signoff/cmp_lane_eco.toml: its [frozen] table starts from
+  the base's database and its goals bound cells added, removed and moved at
+  0. List any new clock-domain crossing there.
+
+The islands were sized for one gate of each type within about 20 um, and
+the patch of release 1.1 took its gates from many islands. What is left
+after release 1.1 (run R10):
+
+ECO_SPARES_LEFT
+
 Estimates and open items
 ------------------------
 

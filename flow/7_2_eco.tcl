@@ -119,8 +119,15 @@ foreach net [$block getNets] {
 # Each repair runs only for its own kind of violation, so that no other net is touched.
 remove_fillers
 global_route -start_incremental
+# Both modes hold scan_en and test_mode constant, and the resizer buffers no constant net, so the
+# case analysis is lifted for the electrical repair (run R10's slew misses at FF were on scan enable
+# nets, and a round with it in place changed nothing) and set again for the timing that follows.
 if {$slew + $capacitance > 0} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
   repair_design
+  set held [expr {$::env(ECO_MODE) eq "shift" ? 1 : 0}]
+  set_case_analysis $held [get_ports {scan_en test_mode}]
 }
 if {$setup > 0} {
   repair_timing -setup -skip_buffer_removal
