@@ -362,15 +362,12 @@ $(E)/7_final.gds: $(E)/7_final.odb $(E)/klayout.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py > $(E)/logs/eco_gds.log 2>&1 || { tail -20 $(E)/logs/eco_gds.log; exit 1; }
 
 # Slack at every pin that the patch connects, on the base and on the ECO database, at SS in func mode.
-$(E)/reports/eco_slack.rpt: $(E)/7_final.odb scripts/eco_slack.tcl
+$(E)/reports/eco_slack.rpt: $(E)/7_final.odb scripts/eco_slack.tcl scripts/eco_slack_table.py
 	ECO_EDITS=$(E)/eco_edits.json SLACK_DB=$(B)/7_final.odb SLACK_SPEF=$(B)/7_final.spef \
 	  $(OPENROAD) scripts/eco_slack.tcl > $(E)/logs/eco_slack_base.log 2>&1 || { tail -20 $(E)/logs/eco_slack_base.log; exit 1; }
 	ECO_EDITS=$(E)/eco_edits.json SLACK_DB=$(E)/7_final.odb SLACK_SPEF=$(E)/7_final.spef \
 	  $(OPENROAD) scripts/eco_slack.tcl > $(E)/logs/eco_slack_eco.log 2>&1 || { tail -20 $(E)/logs/eco_slack_eco.log; exit 1; }
-	python3 -c 'import sys; base = dict(line.split()[1:3] for line in open(sys.argv[1]) if line.startswith("slack ")); \
-	  print("pin\tbase_ps\teco_ps"); \
-	  [print(f"{pin}\t{base.get(pin, \"-\")}\t{value}") for pin, value in (line.split()[1:3] for line in open(sys.argv[2]) if line.startswith("slack "))]' \
-	  $(E)/logs/eco_slack_base.log $(E)/logs/eco_slack_eco.log > $@
+	python3 scripts/eco_slack_table.py $(E)/logs/eco_slack_base.log $(E)/logs/eco_slack_eco.log > $@
 	@sort -t "$$(printf '\t')" -k3 -g $@ | head -8
 
 eco-final: $(E)/7_final.gds $(E)/reports/eco_slack.rpt

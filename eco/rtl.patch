@@ -133,10 +133,10 @@
    end
  
 +  // RAW BYPASS
-+  // The setting is taken with the first beat and applied in P2, where the
-+  // line is committed and the compressed line would overwrite the raw words,
-+  // off the path through the size compare. The next line's first beat can
-+  // enter P1 at the commit edge, which still reads the old value.
++  // The setting is taken with the first beat. It joins the write enable of
++  // the compressed line as the last term, one gate before the register, and
++  // the line's raw flag where the line is committed. The next line's first
++  // beat can enter P1 at the commit edge, which still reads the old value.
 +  always_ff @(posedge clk) begin
 +    if (beat_valid && beat == 2'd0) begin
 +      line_raw_only <= raw_only;
@@ -148,16 +148,17 @@
    // P1 REGISTERS
    logic                   p1_valid;
    logic [1:0]             p1_beat;
-@@ -219,7 +235,7 @@
- 
-   always_ff @(posedge clk) begin
-     for (int entry = 0; entry < WR_LINES; entry++) begin
--      if (data_enable[entry]) begin
-+      if (data_enable[entry] && !line_raw_only) begin
-         entry_data[entry] <= line_bits;
-       end else begin
+@@ -194,7 +210,8 @@
+       end
+     end else begin
+       for (int entry = 0; entry < WR_LINES; entry++) begin
+-        data_enable[entry] <= beat_valid && (beat == 2'd3) && (fill_entry == ENTRY_BITS'(entry)) && !raw_next;
++        data_enable[entry] <= beat_valid && (beat == 2'd3) && (fill_entry == ENTRY_BITS'(entry)) && !raw_next
++                              && !line_raw_only;
          for (int slice = 0; slice < 4; slice++) begin
-@@ -231,9 +247,9 @@
+           word_enable[entry][slice] <= delay_valid[4] && (delay_beat[4] == 2'(slice))
+                                        && (fill_entry_next == ENTRY_BITS'(entry));
+@@ -231,9 +248,9 @@
        if (line_commit && p1_entry == ENTRY_BITS'(entry)) begin
          entry_tag[entry] <= p1_tag;
          entry_version[entry] <= cur_version;

@@ -288,6 +288,28 @@ def derive(arguments):
             carriers.setdefault(value, []).append(net)
             carriers.setdefault(MASK ^ value, []).append("~" + net)
 
+    # GATING AT THE DATA INPUT
+    # Where a changed register's new next state is its old one ANDed or ORed with a new register,
+    # one gate before its data input serves, and the logic in front of it keeps its timing.
+    gated = {}
+    for key in changed:
+        name = base_registers[key]
+        old_net = base.instances[name][3]["D"]
+        old_value = base_sim.value(old_net)
+        new_value = new_sim.value(new.instances[new_registers[key]][3]["D"])
+        for register in added:
+            state = new_sim.register_state(new_registers[register])
+            for operation, inverted in (("&", True), ("&", False), ("|", True), ("|", False)):
+                term = MASK ^ state if inverted else state
+                result = old_value & term if operation == "&" else old_value | term
+                if result == new_value and informative(old_value):
+                    gated[key] = {"net": old_net, "register": register, "operation": operation, "inverted": inverted}
+                    break
+            if key in gated:
+                break
+    for key, gate in gated.items():
+        print(f"gate at the data input: {key} = D {gate['operation']} {'~' if gate['inverted'] else ''}{gate['register']}")
+
     # REWIRING
     # Where a net that the new netlist lacks is a gate of nets that the database has, one of those
     # nets may be the point of change: its loads then take the new net instead, and the database's
@@ -332,7 +354,8 @@ def derive(arguments):
                     stack.extend(base.loads.get(net, []))
         return nets
 
-    goal = {base_registers[key]: new_sim.value(new.instances[new_registers[key]][3]["D"]) for key in changed}
+    goal = {base_registers[key]: new_sim.value(new.instances[new_registers[key]][3]["D"]) for key in changed
+            if key not in gated}
     rewires = []
     remaining = set(goal)
 
@@ -349,7 +372,7 @@ def derive(arguments):
     # base has (or new registers), whose loads in the base take it in place of one of those nets.
     frontier = []
     seen_nets = set()
-    stack = [new.instances[new_registers[key]][3]["D"] for key in changed]
+    stack = [new.instances[new_registers[key]][3]["D"] for key in changed if key not in gated]
     while stack:
         net = stack.pop()
         if net in seen_nets or known(net):
@@ -405,7 +428,7 @@ def derive(arguments):
         base_sim.overrides = result["trial"].overrides
         print(f"rewire: {len(result['loads'])} loads of {result['database_net']} take a new net, "
               f"{len(result['points'])} registers mended")
-    changed_by_cone = [key for key in changed if base_registers[key] in remaining]
+    changed_by_cone = [key for key in changed if key not in gated and base_registers[key] in remaining]
     behind_rewires = fanout_nets([load for rewire in rewires for load in rewire["loads"]])
     print(f"registers mended by rewiring: {len(changed) - len(changed_by_cone)}, by their own cone: {len(changed_by_cone)}")
 
@@ -516,6 +539,18 @@ def derive(arguments):
 
     outputs = {}
     cones = {}
+    for key, gate in gated.items():
+        port = f"o{len(targets) + len(outputs)}"
+        data = f"i{len(inputs_of)}"
+        inputs_of[data] = {"nets": [gate["net"]]}
+        register = f"r_{re.sub(r'[^A-Za-z0-9]', '_', gate['register'])}_QN"
+        inputs_of.setdefault(register, {"register": gate["register"], "pin": "QN"})
+        pending[gate["register"]] = True
+        # QN is the inverse of the register's state.
+        term = register if gate["inverted"] else f"~{register}"
+        outputs[port] = key
+        cones[port] = [data, register]
+        lines.append(f"  assign {port} = {data} {gate['operation']} {term};")
     for index, (key, net) in enumerate(targets):
         cones[f"o{index}"] = cone_ports(net)
         outputs[f"o{index}"] = key
@@ -538,8 +573,8 @@ def derive(arguments):
         if clock not in DOMAIN_CLOCKS:
             fail(f"new register {key} is clocked by {clock}, which is not a domain root")
         domains[key] = DOMAIN_CLOCKS[clock]
-    json.dump({"inputs": inputs_of, "outputs": outputs, "changed": changed_by_cone, "added": added, "domains": domains,
-               "registers": {key: base_registers.get(key) for key in changed_by_cone},
+    json.dump({"inputs": inputs_of, "outputs": outputs, "changed": changed_by_cone + list(gated), "added": added,
+               "domains": domains, "registers": {key: base_registers.get(key) for key in changed_by_cone + list(gated)},
                "rewires": {f"rewire{index}": rewire["loads"] for index, rewire in enumerate(rewires)}, "cones": cones},
               open(arguments.patch + ".json", "w"), indent=1)
 
