@@ -64,17 +64,27 @@ if {$::env(ECO_VT_SWAP) && $slew + $capacitance > 0 && $setup + $hold == 0} {
     if {$inst eq "NULL"} {
       error "no instance $name for the miss at $name/$pin"
     }
+    # The driver is swapped, and so are the buffers and inverters ahead of it, up to ECO_VT_SWAP
+    # levels, since a driver's output slew follows its input slew too (run R10: scan enable pins
+    # behind a swapped BUFx24 were still over the limit at FF). Hold buffers keep their delay.
     set net [[$inst findITerm $pin] getNet]
-    foreach iterm [$net getITerms] {
-      set driver [$iterm getInst]
+    for {set level 0} {$level < $::env(ECO_VT_SWAP) && $net ne "NULL"} {incr level} {
+      set driver_term [$net getFirstOutput]
+      if {$driver_term eq "NULL"} {
+        break
+      }
+      set driver [$driver_term getInst]
       set master [[$driver getMaster] getName]
-      if {![$iterm isOutputSignal] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} $master match stem]} {
-        continue
+      if {![string match HB* $master] && [regexp {^(.*_ASAP7_75t_)(L|R)$} $master match stem]} {
+        set twin [[ord::get_db] findMaster ${stem}SL]
+        if {$twin ne "NULL" && [$driver swapMaster $twin]} {
+          lappend swapped "[$driver getName] $master ${stem}SL"
+        }
       }
-      set twin [[ord::get_db] findMaster ${stem}SL]
-      if {$twin ne "NULL" && [$driver swapMaster $twin]} {
-        lappend swapped "[$driver getName] $master ${stem}SL"
+      if {![regexp {^(BUF|INV)} $master]} {
+        break
       }
+      set net [[$driver findITerm A] getNet]
     }
   }
   close $channel

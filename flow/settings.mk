@@ -93,10 +93,10 @@ export FAST_CORNER = FF
 # hold was +1.0 ps at FF, on a scan input, and flat timing at a top can read hold 4 to 6 ps worse.
 export ECO_HOLD_TARGET = 5
 export ECO_HOLD_MARGIN = 8
-# A slew or capacitance miss alone is mended by an SLVT swap of its driver, which keeps the wires;
-# 0 sends it to the repair round instead (used to try the round's routing on a database that has
-# no other miss).
-export ECO_VT_SWAP ?= 1
+# A slew or capacitance miss alone is mended by an SLVT swap of its driver and of the buffers ahead
+# of it, up to ECO_VT_SWAP cells deep, which keeps the wires; 0 sends it to the repair round
+# instead (used to try the round's routing on a database that has no other miss).
+export ECO_VT_SWAP ?= 3
 
 # ROUTING
 export ROUTING_ADJUSTMENT = 0.25
