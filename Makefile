@@ -216,7 +216,7 @@ route: $(B)/6_route.odb
 
 # FINISHING
 FINAL_VARS = FILL_CELLS HOLD_MARGIN ECO_HOLD_TARGET ECO_HOLD_MARGIN HOLD_DELAY_CELLS $(PLACE_VARS)
-ECO_VARS = $(FINAL_VARS) ECO_VT_SWAP
+ECO_VARS = $(FINAL_VARS) ECO_VT_SWAP ECO_SPLIT_BUFFER
 
 $(B)/7_1_finish.inputs: $(B)/6_route.odb FORCE
 	$(call inputs,$< flow/7_1_finish.tcl flow/report_timing.tcl $(COMMON_TCL) $(SDC_FILES),$(FINAL_VARS))
@@ -236,25 +236,25 @@ run_eco = @mkdir -p $(B)/logs $(B)/reports && echo "openroad flow/7_2_eco.tcl ($
           grep -E '^(routed database|no repair|repair round|after the round)' $(B)/logs/$(1).log
 
 $(B)/7_2_eco_fast_shift.inputs: $(B)/7_1_finish.odb FORCE
-	$(call inputs,$< flow/7_2_eco.tcl flow/boundary_pins.tcl $(COMMON_TCL) $(SDC_FILES),$(ECO_VARS))
+	$(call inputs,$< flow/7_2_eco.tcl flow/boundary_pins.tcl flow/eco_split.tcl $(COMMON_TCL) $(SDC_FILES),$(ECO_VARS))
 
 $(B)/7_2_eco_fast_shift.odb: $(B)/7_2_eco_fast_shift.inputs | $(FAST_CELL_LIBS)
 	$(call run_eco,7_2_eco_fast_shift,7_1_finish,shift,$(FAST_CORNER),$(FAST_CELL_LIBS))
 
 $(B)/7_3_eco_fast_func.inputs: $(B)/7_2_eco_fast_shift.odb FORCE
-	$(call inputs,$< flow/7_2_eco.tcl flow/boundary_pins.tcl $(COMMON_TCL) $(SDC_FILES),$(ECO_VARS))
+	$(call inputs,$< flow/7_2_eco.tcl flow/boundary_pins.tcl flow/eco_split.tcl $(COMMON_TCL) $(SDC_FILES),$(ECO_VARS))
 
 $(B)/7_3_eco_fast_func.odb: $(B)/7_3_eco_fast_func.inputs | $(FAST_CELL_LIBS)
 	$(call run_eco,7_3_eco_fast_func,7_2_eco_fast_shift,func,$(FAST_CORNER),$(FAST_CELL_LIBS))
 
 $(B)/7_4_eco_slow_shift.inputs: $(B)/7_3_eco_fast_func.odb FORCE
-	$(call inputs,$< flow/7_2_eco.tcl flow/boundary_pins.tcl $(COMMON_TCL) $(SDC_FILES),$(ECO_VARS))
+	$(call inputs,$< flow/7_2_eco.tcl flow/boundary_pins.tcl flow/eco_split.tcl $(COMMON_TCL) $(SDC_FILES),$(ECO_VARS))
 
 $(B)/7_4_eco_slow_shift.odb: $(B)/7_4_eco_slow_shift.inputs
 	$(call run_eco,7_4_eco_slow_shift,7_3_eco_fast_func,shift,$(CORNER),$(CELL_LIBS))
 
 $(B)/7_final.inputs: $(B)/7_4_eco_slow_shift.odb FORCE
-	$(call inputs,$< flow/7_2_eco.tcl flow/boundary_pins.tcl $(COMMON_TCL) $(SDC_FILES),$(ECO_VARS))
+	$(call inputs,$< flow/7_2_eco.tcl flow/boundary_pins.tcl flow/eco_split.tcl $(COMMON_TCL) $(SDC_FILES),$(ECO_VARS))
 
 $(B)/7_final.odb: $(B)/7_final.inputs
 	$(call run_eco,7_final,7_4_eco_slow_shift,func,$(CORNER),$(CELL_LIBS))

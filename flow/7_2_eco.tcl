@@ -3,6 +3,7 @@ set ::env(CELL_LIBS) $::env(ECO_CELL_LIBS)
 set ::env(FLOW_SDC) constraints/$::env(ECO_MODE).sdc
 source flow/libs.tcl
 source flow/boundary_pins.tcl
+source flow/eco_split.tcl
 read_db $::env(BUILD_DIR)/$::env(ECO_INPUT).odb
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
@@ -138,6 +139,9 @@ if {$slew + $capacitance > 0} {
   repair_design
   set held [expr {$::env(ECO_MODE) eq "shift" ? 1 : 0}]
   set_case_analysis $held [get_ports {scan_en test_mode}]
+  if {[sta::max_slew_violation_count] > 0} {
+    split_slew_nets $block $output.split.rpt $::env(ECO_SPLIT_BUFFER)
+  }
 }
 if {$setup > 0} {
   repair_timing -setup -skip_buffer_removal

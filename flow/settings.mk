@@ -97,6 +97,8 @@ export ECO_HOLD_MARGIN = 8
 # of it, up to ECO_VT_SWAP cells deep, which keeps the wires; 0 sends it to the repair round
 # instead (used to try the round's routing on a database that has no other miss).
 export ECO_VT_SWAP ?= 3
+# A net still over the slew limit after repair_design is split by this buffer.
+export ECO_SPLIT_BUFFER = BUFx24_ASAP7_75t_R
 
 # ROUTING
 export ROUTING_ADJUSTMENT = 0.25
