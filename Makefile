@@ -520,9 +520,11 @@ signoff-function:
 	signoff run signoff/cmp_lane.toml -j $(SIGNOFF_CI_CORES) --only $(CI_CHECKS) --out $(SIGNOFF_CI_DIR)
 
 # The ECO's function checks follow the base's in the same part, so that the two do not share the
-# cores.
+# cores. Its mutants run in its full sign-off run, to keep CI near its 20 minutes.
+CI_ECO_CHECKS ?= lock,design,bench,coverage
+
 signoff-function-eco: signoff-function $(E)/rtl.stamp
-	signoff run signoff/cmp_lane_eco.toml -j $(SIGNOFF_CI_CORES) --only $(CI_CHECKS) --out $(SIGNOFF_CI_DIR)_eco
+	signoff run signoff/cmp_lane_eco.toml -j $(SIGNOFF_CI_CORES) --only $(CI_ECO_CHECKS) --out $(SIGNOFF_CI_DIR)_eco
 
 # The parts run side by side, so the sign-off simulations start together with synthesis.
 # With -k every part runs to its end, and the target still fails if any part failed.
@@ -534,11 +536,11 @@ ci:
 	$(MAKE) -k -j $(CI_JOBS) --output-sync=target --no-print-directory $(CI_PARTS)
 
 # SIGN-OFF
-# A clean build of the base to GDS and the base's sign-off, then the metal-only ECO on the base's
-# routed database and its sign-off with the record, the project's own checks on the ECO (its RTL
-# and database, with the base's placement for the floorplan check) and the hand-off views of the
-# ECO database. Every part runs, and the target fails if any part failed. The sign-off command runs
-# alone, since its tools have time-outs.
+# A clean build of the base to GDS and its sign-off with the record, then the metal-only ECO on
+# the base's routed database and its sign-off with the record, the project's own checks on the ECO
+# (its RTL and database, with the base's placement for the floorplan check) and the hand-off views
+# of the ECO database. Every part runs, and the target fails if any part failed. The sign-off
+# command runs alone, since its tools have time-outs.
 .PHONY: signoff project-checks handoff-views
 SIGNOFF_DIR ?= build/signoff
 PROJECT_CHECKS = check-divider check-divider-bad check-xprop check-xprop-bad check-floorplan check-floorplan-bad \
@@ -552,7 +554,7 @@ ECO_AS_FINAL = BUILD_DIR=$(E) -o $(E)/7_final.odb -o $(E)/7_final.def -o $(E)/7_
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final
-	status=0; signoff run signoff/cmp_lane.toml --out $(SIGNOFF_DIR)/cmp_lane || status=1; \
+	status=0; signoff run signoff/cmp_lane.toml --record --out $(SIGNOFF_DIR)/cmp_lane || status=1; \
 	$(MAKE) eco-final || status=1; \
 	signoff run signoff/cmp_lane_eco.toml --record --out $(SIGNOFF_DIR)/cmp_lane_eco || status=1; \
 	$(MAKE) -k -j 2 project-checks handoff-views || status=1; exit $$status

@@ -101,10 +101,11 @@ S9    A line started before a clear but entering  low       One rule for set and
       P1 after it was raw by one sentence and               from the first line whose       point each way
       compressed by the other.                              first beat enters P1 after
                                                             arrival.
-S10   The derived patch put raw_only on the size  high      The ECO RTL gates the           slack report of the patch's pins
-      compare path into data_enable, about                  registered data_enable where    (before and after) and sign-off
-      300 ps more, from +220 ps to an estimated             it enables the entry write,     slack on the ECO database
-      -26 to -78 ps after routing.                          which has reg-to-reg slack.
+S10   The derived patch put raw_only on the size  high      raw_only is one AND gate right  slack report of the patch's pins
+      compare path into data_enable, about                  before each data_enable         (before and after) and sign-off
+      300 ps more, from +220 ps to an estimated             register, which the patch       slack on the ECO database
+      -26 to -78 ps after routing.                          finds as a gate at the data
+                                                            input.
 S11   The 20 um reach holds for one gate of each  medium    Not changed in release 1.1, as  listed as a weakness with the
       type. The ECO took 60 gates from many                 the islands are base layers. A  distances of the routed ECO
       islands, 39 of them more than 20 um from              later base should carry two or

@@ -317,12 +317,14 @@ set. It was added in release 1.1 as a metal-only ECO on spare cells (see
 Spare cells), so it is placed where it needs the fewest gates and no path
 with little slack. The core domain's copy is a register on the ring's core
 handshake, reset by por_rst_n alone. The packer takes it into a register of
-its own with the line's first beat in P1 and applies it in P2 only: it is
-ORed with the registered size decision where the line is committed to its
-queue entry, and it gates the registered write enable (data_enable) that
-would overwrite the raw words with the compressed line. The size compare,
-whose path into data_enable is among the packer's longest, is left as it
-was.
+its own with the line's first beat in P1. It is ORed with the registered
+size decision where the line is committed to its queue entry, and it is the
+last term of the write enable (data_enable) that would overwrite the raw
+words with the compressed line: one AND gate right before each data_enable
+register, so the size compare in front of it is left as it was. Gating
+data_enable where it drives its entry's 512 write enables instead put a
+spare gate before a buffer tree and missed setup by 50 ps in a trial (record
+"Metal-only ECO: CTRL.raw_only").
 
 Sampling
 ~~~~~~~~

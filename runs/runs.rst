@@ -23,6 +23,8 @@ R5     e09d4ad  ECO stage        -4.1    -20.1    19.3   0         \-     11,131
 R6     e09d4ad  GDS, sign-off    10.2    0        1.0    0         0      11,131    52.9%
 R7     e09d4ad  GDS, stopped     \-      \-       \-     0         \-     11,131    52.9%
 R8     e09d4ad  GDS, sign-off    10.2    0        1.0    0         0      11,131    52.9%
+R9     e09d4ad  GDS              \-      \-       \-     0         0      11,270    53.2%
+R10    e09d4ad  GDS, sign-off    R10WNS  0        R10HD  0         0      R10CA     R10UT
 =====  =======  ===============  ======  =======  =====  ========  =====  ========  =====
 
 - P1: the first placement of the full RTL. Record "First placement".
@@ -80,6 +82,19 @@ R8     e09d4ad  GDS, sign-off    10.2    0        1.0    0         0      11,131
   with ``--record``, the own checks and the hand-off views, then ``signoff
   run --release`` on its build. Figures from sign-off. This is release 1.0.
   Record "Closure run".
+- R9: ``make final THREADS=8`` on a fresh clone of e4cbde2, the first base
+  with spare cells (all spare registers with tied inputs) and the +5 ps hold
+  target. Global route core_clk -0.7 ps; detailed route 0 violations; the
+  ECO stage repaired one hold endpoint and then stopped on a slew miss whose
+  register name has brackets. Its slow session was rerun with the fix and
+  the run finished (figures from the flow's reports). Its database served
+  the trials of the spare registers behind the dividing clock gates and of
+  the metal-only ECO. Records "Base with spare cells" and "Metal-only ECO:
+  CTRL.raw_only".
+- R10: ``make signoff THREADS=8`` on a fresh clone of 413ed5e, the base of
+  release 1.1 and its ECO. Later commits were pulled into the checkout before
+  the stages that they change ran. Figures from the base's sign-off run.
+  Records "Base with spare cells" and "Metal-only ECO: CTRL.raw_only".
 - E1 to E4 are trials of the ECO stage on a copy of R3's routed database,
   E5 and E6 on R5's and E7 on R8's, listed in the record "Closure run".
   E7 is the only one with a full sign-off run (SIGNOFF PASS).

@@ -12,67 +12,68 @@ has core_clk, mc_clk and meta_clk made on the block by dividing clock gates
 (2:1 and 4:1), ring_clk for the register ring and scan_clk, ten SRAM macros
 and about 65,000 standard cells after synthesis.
 
-![final layout by unit, run R8](runs/layout_units.png)
+![final layout by unit, run R10](runs/layout_units.png)
 
-The picture is the final layout of run R8 with fill hidden, each cell
-coloured by the unit it belongs to. Cells whose names don't show their unit
-take the unit of their neighbours on small nets, so the borders are
-approximate. runs/layout.png shows the same layout with its metal.
+The picture is the final layout of release 1.1 (run R10's ECO database) with
+fill hidden, each cell coloured by the unit it belongs to. Cells whose names
+don't show their unit take the unit of their neighbours on small nets, so
+the borders are approximate. runs/layout.png shows the same layout with its
+metal.
 
-The block is **signed off**. Run R8 was `make signoff THREADS=8` as one
-command on a fresh clone of commit 4770e99, with build/ linked to an empty
-folder: it built the flow from synthesis to GDS, and the full sign-off run
-with `--record` ended in SIGNOFF PASS (28 checks pass, none open); every
-own check passed and the hand-off views were built and read back. `signoff
-run signoff/cmp_lane.toml --release` then passed on the same build.
-signoff/pending is empty.
+STATUS_PARAGRAPH
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design and flow of commit 4770e99, which run R8 built and
-signed off, with the figures below. The RTL is e09d4ad's, unchanged since the
-RTL freeze. Later commits change only documents and records. The hand-off
-views are built by `make handoff` from the final database, and the
-integration notes describe them.
+Release 1.1 is commit RELEASE_COMMIT, signed off by run R10. It is release
+1.0's RTL on a new base that carries spare cells, and one metal-only ECO on
+that base which adds CTRL bit 1, raw_only (every write line stored raw while
+it is set), and reads ID 0x434D0002 (interface, Register ring). The base's
+RTL (rtl/) is release 1.0's, unchanged since e09d4ad and locked; the ECO's
+RTL and bench are full copies under eco/ with their patches against rtl/ and
+tb/, its own design file and its own sign-off configuration
+(signoff/cmp_lane_eco.toml) with a [frozen] table that starts from the
+base's routed database.
 
-Closed in this release:
+Changed since release 1.0:
 
-- Hold in shift mode. The kit's clock gates passed no clock in the flow's
-  shift-mode timing, so no stage repaired the registers behind them. The
-  flow's Liberty copies now time them as sign-off does, and the shift-mode
-  hold stage repairs them before routing (R3: -24.6 ps at FF, R8: +1.0 ps).
-- The ECO stage judges the routed database one corner and one mode a
-  session, as sign-off does, and repairs only what it finds. Slew and
-  capacitance misses alone are mended by an SLVT swap of the driver.
-- DRT-1231, at its cause (14b1b37). The detailed router cuts
-  wires on its workers' edges, which lie on the global-route grid; a later
-  pass that finds such a cut inside a pin, with all of the pin's access
-  points beyond the line, stops. The ECO stage now routes those nets again
-  with every round. The search names all four pins at which any of our
-  routes had stopped, and a round on R5's database that had stopped there
-  routed to 0 violations (trials E5 and E6). A round on R8's database (trial
-  E7, one buffer for the slew miss that R8 mends by a Vt swap) routed to 0
-  violations and its database passed the full sign-off run, so the stage's
-  repair path has run through sign-off once.
-- `make signoff` as one command from a fresh clone, to SIGNOFF PASS (R8).
-- The GDS follows the final database, so that a repair by the ECO stage is
-  streamed in the same make run (4770e99).
-- The hand-off views, their read-back, the clock report per domain and the
-  integration notes.
-- CI runs its parts side by side: 12.5 minutes on a clean clone of 96dbc01
-  with an empty HOME, against 26 before, and 7 minutes on a clean clone of
-  4770e99 on the machine of run R8, beside R8's synthesis and placement.
-  Nothing was dropped.
+- Spare cells (specification, Spare cells): 66 islands of 12 gates (792
+  dont_touch gates, about 1.2% of the logic cells) within about 20 um of
+  every point of free core, and 34 spare registers on the four clock domains,
+  clocked by their trees and on their scan chains.
+- The ECO stage repairs hold below +5 ps on the routed database in both modes
+  at SS and FF, and judges slew and capacitance at both corners. A slew or
+  capacitance miss is mended by an SLVT swap of its driver and the buffers
+  ahead of it, else in a repair round that also splits a net still over the
+  limit.
+- The metal-only ECO flow (make eco-final): the patch is derived from the
+  resynthesized ECO RTL against the routed base by simulation, mapped onto
+  the spare gate types, placed on free spares and routed with no cell added,
+  removed or moved (records "Base with spare cells" and "Metal-only ECO:
+  CTRL.raw_only").
+- `make signoff` builds the base, signs it off, makes the ECO, signs it off
+  with `--record`, runs the own checks on the ECO and writes the hand-off
+  views from the ECO database.
+- The bench: a raw_only phase in test=ring of the ECO bench, and new phases
+  in the base bench for the seed-2 mutant draw (27 of 30, bar 26).
+- The design review of release 1.1 (S7 to S16), DRC on 249 of release 1.0's
+  486 windows, and pin spans and strap counts read from release 1.1's
+  database.
+
+FROZEN_TABLE
+
+SPARES_LEFT
 
 Still open:
 
-- Cuts that an ECO round's own detailed route makes inside a pin are not
-  prevented within that route (trials E6 and E7 left 36, which the next round would
-  take again); the first detailed route runs the same risk and has not met
-  it in runs R3, R5, R7 and R8.
-- DRC ran on 98 of the die's 486 windows, LVS without device extraction, and
-  every figure that touches an SRAM rests on its typical-only model.
-- The hand-off timing models cover func mode only, at SS and FF.
+OPEN_LIST
+
+## Release 1.0
+
+Release 1.0 is commit 4770e99, signed off by run R8 (`make signoff` from a
+fresh clone, SIGNOFF PASS, then `--release`), with no spare cells. Its
+figures are in the record "Closure run" and runs/r8/. Further DRC draws on
+its database checked 249 of the die's 486 windows, with 0 markers
+(runs/r8/drc_draws.txt).
 
 ## Targets and results
 
@@ -121,20 +122,24 @@ installed `signoff` command, which the project needs and does not contain.
 
 - `make ci` is the test command, as CI runs it. It runs the reference
   model's tests, `signoff run signoff/cmp_lane.toml --only
-  lock,design,bench,coverage,mutants`, the divider and four-state simulations
-  with their bad inputs, the flow through placement with the floorplan check
-  and its bad input, and `signoff run --early` on the placed database. The
-  parts run side by side (`CI_JOBS`, `SIGNOFF_CI_CORES`), and the flow
-  through placement is the longest of them.
-- `make signoff` builds the whole flow from an empty build folder to GDS,
-  then runs the full sign-off run with `--record`, the project's own checks
-  and `make handoff`. It fails if any part fails. Run R8 took 1 hour 34
-  minutes on 8 threads: 55 minutes to GDS (detailed route 31 minutes), 26
-  minutes of sign-off run and 12 minutes of own checks and hand-off views.
-  On the machine of the earlier runs the same flow took 1 hour 38 minutes
-  to GDS (run R7).
+  lock,design,bench,coverage,mutants`, then `signoff run
+  signoff/cmp_lane_eco.toml --only lock,design,bench,coverage` after a check
+  that eco/rtl.patch and eco/tb.patch give the files in eco/, the divider and
+  four-state simulations with their bad inputs, the flow through placement
+  with the floorplan check and its bad input, and `signoff run --early` on
+  the placed database. The parts run side by side (`CI_JOBS`,
+  `SIGNOFF_CI_CORES`).
+- `make signoff` builds the base from an empty build folder to GDS and runs
+  its full sign-off run, then the metal-only ECO on the base's database
+  (`make eco-final`) and its full sign-off run with `--record`, the
+  project's own checks on the ECO and the hand-off views of the ECO database.
+  It fails if any part fails. SIGNOFF_TIMES
+- `make eco-final` derives, places and routes the ECO on `build/flow`'s
+  final database into `build/eco` and reports the slack of every pin it
+  connects against the base's (`build/eco/reports/eco_slack.rpt`).
 - `make handoff` writes the hand-off views from the final database into
-  `build/flow/handoff/`: GDS, LEF, Liberty at SS and FF, netlists, SPEF and a
+  `build/flow/handoff/` (for the ECO, `make signoff` writes them into
+  `build/eco/handoff/`): GDS, LEF, Liberty at SS and FF, netlists, SPEF and a
   standalone SDC per mode. `make handoff-readback` reads them back with
   OpenSTA and OpenROAD. The integration notes describe them.
 - `make check-scan`, `make clock-report`, `make check-floorplan`,
@@ -154,9 +159,12 @@ in a row whose reason starts with 'tool:'. There is none at present.
 ## RTL freeze
 
 The RTL is frozen at the first full pass (specification, RTL freeze): the
-files that design.json lists, unchanged since commit e09d4ad. A change to
-them needs a reason from a report, a review row or a failing test, named in
-its commit message and in the run table.
+files that design.json lists, unchanged since commit e09d4ad, and locked
+with the specification's limits (`signoff lock`). A functional change after
+the freeze is made as a metal-only ECO: full copies of the changed files in
+eco/rtl and eco/tb, their patches against rtl/ and tb/, which make applies
+to copies and compares, and the ECO's own design file and sign-off
+configuration.
 
 ## Contents
 
@@ -164,6 +172,7 @@ its commit message and in the run table.
 |---|---|
 | doc/ | the specification with its floorplan and clocking, the interface, the integration notes, the design review and the verification summary |
 | rtl/ | SystemVerilog, one module per file; rtl/models holds the macro models |
+| eco/ | the metal-only ECO of release 1.1: changed RTL and bench as full copies and patches, its design file |
 | tb/ | the self-checking top-level bench |
 | model/ | the reference model |
 | tests/ | model tests, generated cases, own simulation and scan checks |
