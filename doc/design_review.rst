@@ -123,7 +123,9 @@ S14   A clone behind the dividing gates follows   low       The specification st
       feeds the spare through its buffer.                   buffer.
 S15   The clones rested on a trial that no run    low       The trial is recorded with its  runs, record "Base with spare
       record described.                                     equivalence figures.            cells"
-S16   The core copy of raw_only was assigned a    low       New registers are placed by     ECO patch report
-      spare 64 um from the handshake while one              their inputs that a single net
-      16 um away stayed free.                               of the base carries.
+S16   The core copy of raw_only was assigned a    low       Not fixed: placing new          ECO patch report; sign-off
+      spare 64 um from the handshake while one              registers by the inputs that    crossings and slack on the ECO
+      16 um away stayed free.                               one net carries chose the same  database
+                                                            spare. Its crossing and paths
+                                                            meet their bounds there.
 ====  ==========================================  ========  ==============================  ==================================

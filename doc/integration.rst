@@ -390,10 +390,14 @@ Estimates and open items
   the SRAMs' power from their Liberty and from the specification's figures.
   No port arc of the Liberty models passes through an SRAM, since every port
   is registered next to its pins.
-- DRC was run on 98 of the die's 486 windows of 10 um in run R8, with 0
-  markers. The kit has no sign-off deck, so sign-off runs the flow's KLayout
-  deck, and on a die of this size it checks a fifth of the windows. 46,812
-  markers in 17 rules that stock blocks break too were not judged.
+- The kit has no sign-off deck, so sign-off runs the flow's KLayout deck,
+  and on a die of this size it checks a fifth of the windows of 10 um, drawn
+  with a weight on signal wires. Release 1.0's database was checked on 249
+  of its 486 windows by seven draws (run R8's and six more seeds), with 0
+  markers; 237 windows, 133 of them on an SRAM, were never drawn
+  (runs/r8/drc_draws.txt). Markers in the rules that stock blocks break too
+  are not judged (17 or 18 rules, about 47,000 markers a draw).
+  DRC_ECO_SENTENCE
 - LVS was clean in run R8 without device extraction, because the kit has no
   device deck. Sign-off held each cell's layout to its library's and traced
   the GDS's metal and vias to every cell pin. The SRAMs are black boxes with

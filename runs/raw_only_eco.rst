@@ -72,7 +72,29 @@ data_enable had taken, of the nets with its function, a buffer output that
 the rewiring itself drives. A cut now never takes a net behind a rewired
 load (7577c1c).
 
-ECO_TRIAL_FIGURES
+Gating the use of data_enable (where it enables its entry's 512 write
+enables) was routed on R9's database first. The patch put a spare NAND2x1
+before each entry's buffer tree, and the slack report of the patch's pins
+read -49.9 ps at the worst tree input (+148.8 ps in the base). The ECO RTL
+now makes raw_only the last term of data_enable's data input, and the
+derivation looks first for a changed register whose new next state is its
+old one ANDed or ORed with a new register: one gate at its data input. It
+found the four data_enable registers so, and the routed trial (53 spare
+gates, 5 spare registers, 163 nets routed again, 0 router violations after
+9 minutes of detailed route) read at SS in func mode:
+
+==============================  =======  ======
+pin                             base ps  ECO ps
+==============================  =======  ======
+data_enable[0] D                +243.8   +164.1
+data_enable[1] D                +243.6   +186.0
+data_enable[2] D                +242.2   +152.1
+data_enable[3] D                +243.2   +160.2
+worst of the 133 timed pins     \-       +152.1
+==============================  =======  ======
+
+The spare gates' own pins read unconstrained in the base, since their
+inputs are tied.
 
 Run R10's ECO
 -------------

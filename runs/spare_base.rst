@@ -83,4 +83,36 @@ into its checkout while it ran, before each of the stages that they change
 had started (the ECO stage's slew look-up, the ECO bench, the ECO patch);
 no stage that had run had an input changed.
 
-R10_FIGURES
+The flow took 59 minutes from synthesis to the finished database
+(stage 7_1_finish), 36 of them in detailed route (violations 29,680, 4,668,
+4,125, 148, 14, 0). Global route read core_clk -0.7 ps and 0 overflow, as
+in run R9.
+
+The base's first sign-off run, before the fixes below, was stopped once
+electrical had failed; every other check that had finished (among them
+bench, equiv, crossings, slack and gatesim) had passed. Electrical found 38
+scan enable pins of host_if
+over the slew limit at FF in both modes (0.3275 ns against 0.32 ns), pins
+that met it at SS (0.311 ns). The ECO stage had judged slew at the slow
+corner only. It now judges it in every session, and its first session at FF
+found 44 pins over::
+
+    routed database, shift mode at FF: 0 setup, 0 hold (under 5 ps), 44 slew and 0 capacitance violations
+    after the swap: 21 slew and 0 capacitance violations
+    split net12080: 40 of 80 loads behind a BUFx24_ASAP7_75t_R at 39.3525 85.104
+    split net12065: 41 of 82 loads behind a BUFx24_ASAP7_75t_R at 3.9077560975609757 82.30390243902438
+    repair round: 2 new, resized or moved cells, 79 nets to route again (75 of them for a pin across a worker edge)
+    after the round: 0 hold endpoints under the target, worst hold 6.3 ps
+
+Three fixes got there. Swapping the BUFx24 drivers alone left 21 pins over,
+and so did swapping the two buffers ahead of each (the nets are long, with
+70 to 80 loads each). A repair round's repair_design changed nothing, first
+because both modes hold scan_en constant (the round now lifts that, as the
+scan stitching does) and then because the resizer's own wire estimate put
+these nets under the limit. The round now splits a net that is still over
+the limit, a buffer taking the half of its loads farthest from the driver.
+The fast func session then found nothing, and the slow shift session
+repaired one hold endpoint under the target and three slew misses in a
+round (4 cells, 44 nets routed again, worst hold +18.3 ps after it).
+
+R10_SIGNOFF_FIGURES
