@@ -354,7 +354,7 @@ Release 1.1 is the base (release 1.0's RTL with spare cells, see the
 specification, Spare cells) plus one metal-only ECO, CTRL.raw_only and ID
 0x434D0002 (interface, Register ring). The base's cells, their places and
 fill are unchanged; only wires and vias differ, and sign-off's frozen check
-holds the ECO database to the base's (run R10: ECO_FROZEN_FIGURES).
+holds the ECO database to the base's (run R11: ECO_FROZEN_FIGURES).
 
 The next metal ECO is made the same way:
 
@@ -377,7 +377,7 @@ The next metal ECO is made the same way:
 
 The islands were sized for one gate of each type within about 20 um, and
 the patch of release 1.1 took its gates from many islands. What is left
-after release 1.1 (run R10):
+after release 1.1 (run R11):
 
 ECO_SPARES_LEFT
 

@@ -6,7 +6,7 @@ Register ring). The change was made as a metal-only ECO on the spare cells
 of the base (record "Base with spare cells"): the ECO's RTL is eco/rtl,
 the base's RTL with eco/rtl.patch, and nothing in the base layers may
 change. This record covers how the patch is derived, the trials on run
-R9's database that shaped it, and the ECO of run R10.
+R9's database that shaped it, and the ECO of run R11, the release run.
 
 Deriving the patch
 ------------------
@@ -96,7 +96,7 @@ worst of the 133 timed pins     \-       +152.1
 The spare gates' own pins read unconstrained in the base, since their
 inputs are tied.
 
-Run R10's ECO
+Run R11's ECO
 -------------
 
-R10_ECO_FIGURES
+R11_ECO_FIGURES

@@ -4,7 +4,7 @@ Runs
 Every run of the flow that decided something, in order. WNS and TNS are
 core_clk setup at SS with 5% derates and 3% uncertainty, hold is the worst
 hold slack of any clock, both in ps. Placement runs use estimated parasitics
-and ideal clocks. The figures of runs R3, R6 and R8 are their sign-off runs', on
+and ideal clocks. The figures of runs R3, R6, R8 and R11 are their sign-off runs', on
 extracted parasitics: WNS at SS in func mode, hold the worst of both modes at
 SS, TT and FF. A dash is a figure that the stage does not give.
 
@@ -24,7 +24,8 @@ R6     e09d4ad  GDS, sign-off    10.2    0        1.0    0         0      11,131
 R7     e09d4ad  GDS, stopped     \-      \-       \-     0         \-     11,131    52.9%
 R8     e09d4ad  GDS, sign-off    10.2    0        1.0    0         0      11,131    52.9%
 R9     e09d4ad  GDS              \-      \-       \-     0         0      11,270    53.2%
-R10    e09d4ad  GDS, sign-off    R10WNS  0        R10HD  0         0      R10CA     R10UT
+R10    e09d4ad  GDS, stopped     \-      \-       \-     0         0      11,270    53.2%
+R11    e09d4ad  GDS, sign-off    R11WNS  0        R11HD  0         0      R11CA     R11UT
 =====  =======  ===============  ======  =======  =====  ========  =====  ========  =====
 
 - P1: the first placement of the full RTL. Record "First placement".
@@ -91,17 +92,27 @@ R10    e09d4ad  GDS, sign-off    R10WNS  0        R10HD  0         0      R10CA 
   the trials of the spare registers behind the dividing clock gates and of
   the metal-only ECO. Records "Base with spare cells" and "Metal-only ECO:
   CTRL.raw_only".
-- R10: ``make signoff THREADS=8`` on a fresh clone of 413ed5e, the base of
-  release 1.1 and its ECO. Later commits were pulled into the checkout before
-  the stages that they change ran. Figures from the base's sign-off run.
-  Records "Base with spare cells" and "Metal-only ECO: CTRL.raw_only".
+- R10: ``make signoff THREADS=8`` on a fresh clone of 413ed5e. Later
+  commits were pulled into the checkout before the stages that they change
+  ran. The base flow reached GDS after three fixes to the ECO stage's slew
+  repair at FF; a restart of the machine stopped the run during the ECO's
+  detailed route, with the base's sign-off run not finished, and its build
+  was lost with the machine. Figures from the flow's reports. Record "Base
+  with spare cells".
+- R11: ``make signoff THREADS=8`` as one command on a fresh clone of
+  3bed59b with build/ linked to an empty folder: the base, its full sign-off
+  run, the metal-only ECO, its full sign-off run with ``--record``, the own
+  checks and the hand-off views of the ECO database, then ``signoff run
+  --release`` on the ECO configuration. This is release 1.1. Figures from
+  the base's sign-off run. Records "Base with spare cells" and "Metal-only
+  ECO: CTRL.raw_only".
 - E1 to E4 are trials of the ECO stage on a copy of R3's routed database,
   E5 and E6 on R5's and E7 on R8's, listed in the record "Closure run".
   E7 is the only one with a full sign-off run (SIGNOFF PASS).
 
 
-runs/signoff.csv holds the main figures of run R8's full sign-off run, as
-``signoff run signoff/cmp_lane.toml --record`` wrote them; later full runs
-compare against it (record check). runs/r3/, runs/r6/, runs/r8/ and runs/e7/ hold
+runs/signoff.csv holds the main figures of run R11's two full sign-off runs,
+the base's and the ECO's, as ``signoff run ... --record`` wrote them; later
+full runs compare against it (record check). runs/r3/, runs/r6/, runs/r8/ and runs/e7/ hold
 short excerpts of those runs' reports, each naming the file and command it
 comes from.

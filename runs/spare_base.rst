@@ -4,7 +4,8 @@ Base with spare cells
 Release 1.0 had no spare cells, so any functional change would have moved
 its base layers. This record covers the base of release 1.1: spare cells
 placed after global placement (specification, Spare cells), a hold target of
-+5 ps on the routed database, the trial run R9 and run R10, the base half of
++5 ps on the routed database, the trial run R9, run R10, which found the
+last fixes of the ECO stage, and run R11, the base half of the release's
 ``make signoff`` from a fresh clone. The RTL is e09d4ad's, unchanged.
 
 Spare stage and hold target
@@ -115,4 +116,17 @@ The fast func session then found nothing, and the slow shift session
 repaired one hold endpoint under the target and three slew misses in a
 round (4 cells, 44 nets routed again, worst hold +18.3 ps after it).
 
-R10_SIGNOFF_FIGURES
+The base's sign-off run had passed every check that had finished (lock,
+size, structure, design, crossings, bench, coverage, equiv, grid, lvs,
+placement, macros, power, drc, rtl and mutants among them) when a restart of
+the machine stopped the run during the ECO's detailed route. Its build was
+lost with the machine, so R10 has no sign-off verdict.
+
+Run R11
+-------
+
+Run R11 is ``make signoff THREADS=8`` as one command on a fresh clone of
+3bed59b, with build/ linked to an empty folder and nothing pulled into its
+checkout while it ran.
+
+R11_SIGNOFF_FIGURES

@@ -12,9 +12,9 @@ has core_clk, mc_clk and meta_clk made on the block by dividing clock gates
 (2:1 and 4:1), ring_clk for the register ring and scan_clk, ten SRAM macros
 and about 65,000 standard cells after synthesis.
 
-![final layout by unit, run R10](runs/layout_units.png)
+![final layout by unit, run R11](runs/layout_units.png)
 
-The picture is the final layout of release 1.1 (run R10's ECO database) with
+The picture is the final layout of release 1.1 (run R11's ECO database) with
 fill hidden, each cell coloured by the unit it belongs to. Cells whose names
 don't show their unit take the unit of their neighbours on small nets, so
 the borders are approximate. runs/layout.png shows the same layout with its
@@ -24,7 +24,7 @@ STATUS_PARAGRAPH
 
 ## Release 1.1
 
-Release 1.1 is commit RELEASE_COMMIT, signed off by run R10. It is release
+Release 1.1 is commit RELEASE_COMMIT, signed off by run R11. It is release
 1.0's RTL on a new base that carries spare cells, and one metal-only ECO on
 that base which adds CTRL bit 1, raw_only (every write line stored raw while
 it is set), and reads ID 0x434D0002 (interface, Register ring). The base's
