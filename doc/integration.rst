@@ -10,14 +10,13 @@ runs on core_clk at 1.0 GHz and makes mc_clk (500 MHz) and meta_clk
 (250 MHz) from it on the block. The host port faces west, the
 memory-controller port east and the metadata port north.
 
-The block is signed off at release 1.0, commit 4770e99. Run R8, ``make
-signoff`` from a fresh clone of that commit, ended its full sign-off run in
-SIGNOFF PASS, and the views below come from its final database. R8 built
-again the database of run R6, with the same sign-off figures, clock report,
-final summaries and hand-off read-back. Every figure below names its run.
-Pin spans and strap counts were read from R6's database; pin spans are the
-same in runs R3 and R6, whose placement and stitching were identical, and
-R8's scan chains have R6's lengths.
+The block is signed off at release 1.1, the base with spare cells and the
+metal-only ECO of section Metal-only ECO. Run R11, ``make signoff`` from a
+fresh clone, ended both full sign-off runs, the base's and the ECO's, in
+SIGNOFF PASS, and the views below come from the ECO's final database. Every
+figure below names its run. Pin spans and strap counts were read from run
+R11's ECO database with scripts/pins_and_straps.tcl; they are the same as
+release 1.0's (run R6).
 
 Views
 -----
@@ -82,7 +81,8 @@ Pins
 
 Signal pins lie on M4 on the west and east edges and on M5 on the north and
 south edges. The data buses keep their bit order along the edge. The spans
-below are die coordinates from run R6, and the LEF is the reference.
+below are die coordinates from run R11's ECO database, and the LEF is the
+reference.
 
 =====  =====  ======================================  ====  ====================
 edge   layer  ports                                   pins  span in run R6, um
@@ -279,7 +279,7 @@ Power
 
 The supply pins are the VDD and VSS straps on M8 (horizontal) and M9
 (vertical). They are 1.6 um wide, and each 21.6 um of the block holds one
-VDD and one VSS strap 0.8 um apart. In run R6 that gave 12 VDD and 13 VSS
+VDD and one VSS strap 0.8 um apart. In run R11 that gave 12 VDD and 13 VSS
 straps on M9 and 8 of each on M8. The chip routes across the block on M8 and
 M9 in the rest of each 21.6 um, keeping the wide-metal spacing to the straps.
 
@@ -354,7 +354,8 @@ Release 1.1 is the base (release 1.0's RTL with spare cells, see the
 specification, Spare cells) plus one metal-only ECO, CTRL.raw_only and ID
 0x434D0002 (interface, Register ring). The base's cells, their places and
 fill are unchanged; only wires and vias differ, and sign-off's frozen check
-holds the ECO database to the base's (run R11: ECO_FROZEN_FIGURES).
+holds the ECO database to the base's (run R11: 0 cells added, removed, resized or moved, no change to ports, pin
+order, outline or base layers, 142 nets rerouted).
 
 The next metal ECO is made the same way:
 
@@ -379,7 +380,9 @@ The islands were sized for one gate of each type within about 20 um, and
 the patch of release 1.1 took its gates from many islands. What is left
 after release 1.1 (run R11):
 
-ECO_SPARES_LEFT
+57 AND2, 66 AO22, 61 AOI21, 64 AOI22, 66 BUF, 127 INV, 62 NAND2, 57 NOR2,
+56 OAI21 and 57 OR2 gates, and 14 core_clk, 4 mc_clk, 8 meta_clk and 3
+ring_clk registers (runs/r11/eco_patch.txt).
 
 Estimates and open items
 ------------------------
@@ -397,7 +400,10 @@ Estimates and open items
   markers; 237 windows, 133 of them on an SRAM, were never drawn
   (runs/r8/drc_draws.txt). Markers in the rules that stock blocks break too
   are not judged (17 or 18 rules, about 47,000 markers a draw).
-  DRC_ECO_SENTENCE
+  Release 1.1's ECO database was checked by three draws (run R11's
+  sign-off draw and seeds 1 and 2), 98 windows each, with 0 markers; its
+  window files could not be placed on the die's grid, so the distinct
+  windows are not counted (runs/r11/drc_draws.txt).
 - LVS was clean in run R8 without device extraction, because the kit has no
   device deck. Sign-off held each cell's layout to its library's and traced
   the GDS's metal and vias to every cell pin. The SRAMs are black boxes with

@@ -322,9 +322,10 @@ The scan check simulates each chain's shift cone rather than the whole
 netlist, with every functional input of the cone unknown. No mode of the
 sign-off run captures through a scan flop's D pin on scan_clk, and no
 capture-mode simulation was run. Hold in shift mode is timed and met. In
-run R8's sign-off, hold was met in both modes at every corner. The worst
-slack was +1.0 ps at FF, on a scan shift path into an SI pin, and
-signoff/pending holds no row for it.
+run R11's two sign-off runs, the base's and the ECO's, hold was met in both
+modes at every corner, worst +7.0 ps at FF (release 1.0's run R8: +1.0 ps,
+on a scan shift path into an SI pin), and signoff/pending holds no row for
+it.
 
 No run reads STATUS or FRAME_ERRORS while the core_clk domain is held in
 reset for more than 1 us, and test=core_reset reads only the metadata

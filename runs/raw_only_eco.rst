@@ -99,4 +99,33 @@ inputs are tied.
 Run R11's ECO
 -------------
 
-R11_ECO_FIGURES
+``make eco-final`` on run R11's base database derived 54 changed and 5 new
+registers; 52 changed registers were mended by rewiring two loads onto new
+nets and 2 by their own cone, the four data_enable registers each by one
+gate at the data input. The patch took 53 spare gates and 5 spare registers
+and made 53 new nets; 167 nets were routed again and detailed route ended
+with 0 violations (621, 43, 14, 0 over its passes)
+(runs/r11/eco_patch.txt). The changed paths at SS in func mode, base
+against ECO (runs/r11/eco_slack.txt, the whole table of 133 pins):
+
+==============================  =======  ======
+pin                             base ps  ECO ps
+==============================  =======  ======
+data_enable[0] D                +245.7   +165.7
+data_enable[1] D                +245.5   +192.3
+data_enable[2] D                +243.9   +135.3
+data_enable[3] D                +245.1   +158.7
+worst of the 133 timed pins     \-       +135.3
+==============================  =======  ======
+
+The ECO's full sign-off run with ``--record`` ended in SIGNOFF PASS (29
+checks passed, frozen among them; runs/r11/signoff_eco.txt). Its frozen
+check found 0 cells added, removed, resized or moved, no change to ports,
+pin order, outline or base layers, and 142 nets rerouted. Setup is +12.9 ps
+at SS in func mode, hold +7.0 ps at FF in both modes, 123 crossings, mutants
+93.3% and 90.0%, coverage 99.9% of lines and 99.3% of branches. The own
+checks passed on the ECO database and RTL (runs/r11/checks.txt), with
+eight scan chains of 13,385 registers traced and shifted, spare registers
+included, and the clock report meets every limit (runs/r11/clock_report.txt).
+The hand-off views read back at the sign-off figures
+(runs/r11/handoff_readback.txt).

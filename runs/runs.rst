@@ -25,7 +25,7 @@ R7     e09d4ad  GDS, stopped     \-      \-       \-     0         \-     11,131
 R8     e09d4ad  GDS, sign-off    10.2    0        1.0    0         0      11,131    52.9%
 R9     e09d4ad  GDS              \-      \-       \-     0         0      11,270    53.2%
 R10    e09d4ad  GDS, stopped     \-      \-       \-     0         0      11,270    53.2%
-R11    e09d4ad  GDS, sign-off    R11WNS  0        R11HD  0         0      R11CA     R11UT
+R11    e09d4ad  GDS, sign-off    12.6    0        7.0    0         0      11,270    53.2%
 =====  =======  ===============  ======  =======  =====  ========  =====  ========  =====
 
 - P1: the first placement of the full RTL. Record "First placement".
@@ -100,7 +100,7 @@ R11    e09d4ad  GDS, sign-off    R11WNS  0        R11HD  0         0      R11CA 
   was lost with the machine. Figures from the flow's reports. Record "Base
   with spare cells".
 - R11: ``make signoff THREADS=8`` as one command on a fresh clone of
-  3bed59b with build/ linked to an empty folder: the base, its full sign-off
+  b888c85 with build/ linked to an empty folder: the base, its full sign-off
   run, the metal-only ECO, its full sign-off run with ``--record``, the own
   checks and the hand-off views of the ECO database, then ``signoff run
   --release`` on the ECO configuration. This is release 1.1. Figures from

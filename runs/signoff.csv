@@ -5,16 +5,37 @@ cmp_lane,bench_install_rd_hold_cycles,146
 cmp_lane,bench_install_wr_hold_cycles,166
 cmp_lane,bench_rd_cycles_per_line,4
 cmp_lane,bench_wr_cycles_per_line,4
-cmp_lane,cell_area_um2,10936.2
+cmp_lane,cell_area_um2,11075.4
 cmp_lane,core_area_um2,46096
 cmp_lane,die_area_um2,48008.7
 cmp_lane,excepted_endpoints,246
 cmp_lane,exceptions,20
-cmp_lane,hold_slack_ns,0.00099
+cmp_lane,hold_slack_ns,0.006981
 cmp_lane,max_delays_ns,17
 cmp_lane,period_ns,1
-cmp_lane,power_mw,90.2022
-cmp_lane,setup_slack_ns,0.010156
+cmp_lane,power_mw,90.3797
+cmp_lane,setup_slack_ns,0.01263
 cmp_lane,synth_cells,65052
-cmp_lane,timed_endpoints,57898
-cmp_lane,wire_length_um,546301
+cmp_lane,timed_endpoints,57990
+cmp_lane,wire_length_um,549115
+cmp_lane_eco,bench_dec_latency_cycles,8
+cmp_lane_eco,bench_enc_latency_cycles,13
+cmp_lane_eco,bench_install_rd_hold_cycles,146
+cmp_lane_eco,bench_install_wr_hold_cycles,166
+cmp_lane_eco,bench_raw_only_enc_latency_cycles,13
+cmp_lane_eco,bench_raw_only_wr_cycles_per_line,4
+cmp_lane_eco,bench_rd_cycles_per_line,4
+cmp_lane_eco,bench_wr_cycles_per_line,4
+cmp_lane_eco,cell_area_um2,11075.4
+cmp_lane_eco,core_area_um2,46096
+cmp_lane_eco,die_area_um2,48008.7
+cmp_lane_eco,excepted_endpoints,248
+cmp_lane_eco,exceptions,20
+cmp_lane_eco,hold_slack_ns,0.006979
+cmp_lane_eco,max_delays_ns,17
+cmp_lane_eco,period_ns,1
+cmp_lane_eco,power_mw,90.3851
+cmp_lane_eco,setup_slack_ns,0.012874
+cmp_lane_eco,synth_cells,65003
+cmp_lane_eco,timed_endpoints,57998
+cmp_lane_eco,wire_length_um,552297

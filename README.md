@@ -20,11 +20,18 @@ don't show their unit take the unit of their neighbours on small nets, so
 the borders are approximate. runs/layout.png shows the same layout with its
 metal.
 
-STATUS_PARAGRAPH
+Status: run R11, ``make signoff THREADS=8`` on a fresh clone of b888c85
+from an empty build folder, ended the base's full sign-off run in SIGNOFF
+PASS (28 checks) and the ECO's in SIGNOFF PASS (29 checks, frozen among
+them), with every own check and hand-off read-back passing. ``signoff run
+signoff/cmp_lane_eco.toml --release`` on its build was started after it and
+had not ended when these records were written; its verdict is not recorded
+here.
 
 ## Release 1.1
 
-Release 1.1 is commit RELEASE_COMMIT, signed off by run R11. It is release
+Release 1.1 is the design of commit b888c85, signed off by run R11; the
+later commits add only its records and documents. It is release
 1.0's RTL on a new base that carries spare cells, and one metal-only ECO on
 that base which adds CTRL bit 1, raw_only (every write line stored raw while
 it is set), and reads ID 0x434D0002 (interface, Register ring). The base's
@@ -59,13 +66,34 @@ Changed since release 1.0:
   486 windows, and pin spans and strap counts read from release 1.1's
   database.
 
-FROZEN_TABLE
+Run R11's ECO, from its sign-off run's frozen check (runs/r11/signoff_eco.txt):
 
-SPARES_LEFT
+| item | R11 |
+|---|---|
+| cells added, removed, resized, moved | 0, 0, 0, 0 |
+| ports, pin order, outline, base layers | 0 changes each |
+| nets rerouted | 142 |
+| spare gates and registers taken | 53 and 5 |
+| changed paths, SS func | data_enable[0..3] D from +243.9 to +245.7 ps in the base to +135.3 to +192.3 ps |
+
+Spares left after the ECO (runs/r11/eco_patch.txt): 57 AND2, 66 AO22, 61
+AOI21, 64 AOI22, 66 BUF, 127 INV, 62 NAND2, 57 NOR2, 56 OAI21, 57 OR2, and 14
+core_clk, 4 mc_clk, 8 meta_clk and 3 ring_clk registers.
 
 Still open:
 
-OPEN_LIST
+- The release run on the ECO configuration had no verdict when these
+  records were written.
+- DRC: three draws on the ECO database (98 windows each, 0 markers) could
+  not be placed on the die's grid, so the distinct windows checked are not
+  counted (runs/r11/drc_draws.txt); release 1.0's draws left 237 windows
+  never checked.
+- The SRAMs' Liberty is typical only; LVS traces metal to cell pins
+  without device extraction, since the kit has no deck.
+- Survivor sampler.sv:135 is reached by the bench but does not reach a port
+  (doc/verification.rst); no bench run checks the register copies read
+  while a domain is held in reset.
+- Run R10 was lost with its machine, without a sign-off verdict.
 
 ## Release 1.0
 
@@ -77,10 +105,17 @@ its database checked 249 of the die's 486 windows, with 0 markers
 
 ## Targets and results
 
-Every figure is from run R8 (record "Closure run" under runs/): sign-off
-figures from its full sign-off run, clock figures from `make clock-report`
-on its final database with the extracted SPEF. The SRAMs' Liberty is
-typical only (with a 10% derate in the SDC), so paths through them are
+The table gives release 1.0's figures, from run R8 (record "Closure run"
+under runs/): sign-off figures from its full sign-off run, clock figures
+from `make clock-report` on its final database with the extracted SPEF.
+Release 1.1's figures from run R11 are in the records "Base with spare
+cells" and "Metal-only ECO: CTRL.raw_only" and in runs/r11/; in the ECO's
+sign-off run: setup +12.9 ps at SS in func mode, hold +7.0 ps at FF in both
+modes, utilization 53.2%, IR drop 1.27%, power 90.4 mW at TT, insertion
+delay 276.1 ps on core_clk and 278.6 ps on meta_clk, skew 55.3 ps at worst,
+the throughput and latency figures unchanged (4.000, 13 and 8 cycles), and
+raw_only lines at 4 cycles a line with encode latency 13. The SRAMs' Liberty
+is typical only (with a 10% derate in the SDC), so paths through them are
 estimates.
 
 | target | limit | measured | run |
@@ -133,7 +168,8 @@ installed `signoff` command, which the project needs and does not contain.
   its full sign-off run, then the metal-only ECO on the base's database
   (`make eco-final`) and its full sign-off run with `--record`, the
   project's own checks on the ECO and the hand-off views of the ECO database.
-  It fails if any part fails. SIGNOFF_TIMES
+  It fails if any part fails. In run R11 it took 4 h 49 min on 8 threads,
+  with other runs beside it.
 - `make eco-final` derives, places and routes the ECO on `build/flow`'s
   final database into `build/eco` and reports the slack of every pin it
   connects against the base's (`build/eco/reports/eco_slack.rpt`).
