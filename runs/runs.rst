@@ -103,8 +103,10 @@ R11    e09d4ad  GDS, sign-off    12.6    0        7.0    0         0      11,270
   b888c85 with build/ linked to an empty folder: the base, its full sign-off
   run, the metal-only ECO, its full sign-off run with ``--record``, the own
   checks and the hand-off views of the ECO database, then ``signoff run
-  --release`` on the ECO configuration. This is release 1.1. Figures from
-  the base's sign-off run. Records "Base with spare cells" and "Metal-only
+  --release`` on the ECO configuration. This is release 1.1. The base's and
+  the ECO's sign-off runs and the release run ended in SIGNOFF PASS (28, 29
+  and 30 checks), make signoff in 4 h 49 min. Figures from the base's
+  sign-off run. Records "Base with spare cells" and "Metal-only
   ECO: CTRL.raw_only".
 - E1 to E4 are trials of the ECO stage on a copy of R3's routed database,
   E5 and E6 on R5's and E7 on R8's, listed in the record "Closure run".

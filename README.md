@@ -24,9 +24,8 @@ Status: run R11, ``make signoff THREADS=8`` on a fresh clone of b888c85
 from an empty build folder, ended the base's full sign-off run in SIGNOFF
 PASS (28 checks) and the ECO's in SIGNOFF PASS (29 checks, frozen among
 them), with every own check and hand-off read-back passing. ``signoff run
-signoff/cmp_lane_eco.toml --release`` on its build was started after it and
-had not ended when these records were written; its verdict is not recorded
-here.
+signoff/cmp_lane_eco.toml --release`` on its build then ended in SIGNOFF
+PASS (30 checks, record included; runs/r11/release.txt).
 
 ## Release 1.1
 
@@ -82,8 +81,6 @@ core_clk, 4 mc_clk, 8 meta_clk and 3 ring_clk registers.
 
 Still open:
 
-- The release run on the ECO configuration had no verdict when these
-  records were written.
 - DRC: three draws on the ECO database (98 windows each, 0 markers) could
   not be placed on the die's grid, so the distinct windows checked are not
   counted (runs/r11/drc_draws.txt); release 1.0's draws left 237 windows
