@@ -1,4 +1,10 @@
 include flow/settings.mk
+# A speed grade other than the base has its own settings on top of the base's (specification,
+# Speed grades): its design file, constraints, flow settings and build folder.
+GRADE ?= base
+ifneq ($(GRADE),base)
+include flow/$(GRADE).mk
+endif
 include tests/sim/checks.mk
 include tests/scan/scan.mk
 
@@ -13,9 +19,12 @@ export TMPDIR ?= /tmp
 export TERM ?= xterm
 
 # DESIGN FILES
-export RTL_FILES := $(shell python3 -c 'import json; print(" ".join("$(DESIGN_DIR)/" + name for name in json.load(open("$(DESIGN_DIR)/design.json"))["files"]))')
-export FLOW_SDC = constraints/func.sdc
-SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+DESIGN_FILE ?= $(DESIGN_DIR)/design.json
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join("$(DESIGN_DIR)/" + name for name in json.load(open("$(DESIGN_FILE)"))["files"]))')
+# A grade's SDC folder holds its func and shift modes, each read from the base's constraint source.
+export SDC_DIR ?= constraints
+export FLOW_SDC = $(SDC_DIR)/func.sdc
+SDC_FILES = $(sort $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc constraints/func.sdc constraints/shift.sdc constraints/common.sdc)
 
 # LIBRARIES
 KIT_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -47,7 +56,7 @@ FLOORPLAN_VARS = CORE_UTILIZATION ASPECT_RATIO CORE_WIDTH CORE_HEIGHT CORE_MARGI
                  SMP_CHANNEL CENTRE_GAP MACRO_HALO PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 TAPCELL_VARS = TAP_CELL TAP_DISTANCE
 PDN_VARS = PDN_M7_PITCH PDN_TOP_PITCH
-PLACE_VARS = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER CLOCK_WIRE_LAYER DONT_USE_CELLS \
+PLACE_VARS = PLACE_REPAIR_TIMING PLACE_SETUP_MARGIN PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER CLOCK_WIRE_LAYER DONT_USE_CELLS \
              CLOCK_VT CLOCK_ONLY_CELLS
 COMMON_TCL = flow/libs.tcl flow/timing_setup.tcl
 
@@ -68,7 +77,7 @@ all: place
 
 # SYNTHESIS
 $(B)/1_synth.inputs: FORCE
-	$(call inputs,$(DESIGN_DIR)/design.json $(RTL_FILES) flow/synth.tcl scripts/synth_units.py,$(SYNTH_VARS))
+	$(call inputs,$(DESIGN_FILE) $(RTL_FILES) flow/synth.tcl scripts/synth_units.py,$(SYNTH_VARS))
 
 $(B)/1_synth.v: $(B)/1_synth.inputs | $(SYNTH_CELL_LIBS)
 	@mkdir -p $(B)/logs $(B)/reports
@@ -182,14 +191,14 @@ $(B)/5_3_hold.inputs: $(B)/5_2_repair.odb FORCE
 	$(call inputs,$< flow/5_3_hold.tcl flow/report_timing.tcl $(COMMON_TCL) $(SDC_FILES),$(CTS_VARS))
 
 $(B)/5_3_hold.odb: $(B)/5_3_hold.inputs | $(FAST_CELL_LIBS)
-	$(call run_hold,5_3_hold,5_2_repair,constraints/func.sdc)
+	$(call run_hold,5_3_hold,5_2_repair,$(SDC_DIR)/func.sdc)
 	@cat $(B)/reports/5_3_hold_summary.rpt
 
 $(B)/5_4_shift_hold.inputs: $(B)/5_3_hold.odb FORCE
 	$(call inputs,$< flow/5_3_hold.tcl flow/report_timing.tcl $(COMMON_TCL) $(SDC_FILES),$(CTS_VARS))
 
 $(B)/5_4_shift_hold.odb: $(B)/5_4_shift_hold.inputs | $(FAST_CELL_LIBS)
-	$(call run_hold,5_4_shift_hold,5_3_hold,constraints/shift.sdc)
+	$(call run_hold,5_4_shift_hold,5_3_hold,$(SDC_DIR)/shift.sdc)
 	@cat $(B)/reports/5_4_shift_hold_summary.rpt
 
 cts: $(B)/5_4_shift_hold.odb
@@ -434,8 +443,10 @@ check-floorplan-bad: $(B)/3_1_gplace.odb
 	  grep -q 'FAIL outline' $(B)/logs/check_floorplan_bad.log
 	@echo "check_floorplan refused the bad settings as expected"
 
+SIGNOFF_CONFIG ?= signoff/cmp_lane.toml
+
 signoff-early: $(B)/3_place.odb
-	signoff run signoff/cmp_lane.toml --early $(B)/3_place.odb --out $(SIGNOFF_EARLY_DIR)
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_place.odb --out $(SIGNOFF_EARLY_DIR)
 
 clean-flow:
 	rm -rf $(B) $(E)
@@ -528,9 +539,14 @@ signoff-function-eco: signoff-function $(E)/rtl.stamp
 
 # The parts run side by side, so the sign-off simulations start together with synthesis.
 # With -k every part runs to its end, and the target still fails if any part failed.
-CI_PARTS = signoff-function-eco ci-flow check-floorplan-bad signoff-early model-tests check-divider check-divider-bad \
-           check-xprop check-xprop-bad
-CI_JOBS ?= 4
+# The fast grade's flow runs through placement in its own folder, judged by the early sign-off.
+.PHONY: signoff-early-fast
+signoff-early-fast:
+	$(FAST) signoff-early
+
+CI_PARTS = signoff-function-eco ci-flow check-floorplan-bad signoff-early signoff-early-fast model-tests check-divider \
+           check-divider-bad check-xprop check-xprop-bad
+CI_JOBS ?= 5
 
 ci:
 	$(MAKE) -k -j $(CI_JOBS) --output-sync=target --no-print-directory $(CI_PARTS)
@@ -558,6 +574,27 @@ signoff:
 	$(MAKE) eco-final || status=1; \
 	signoff run signoff/cmp_lane_eco.toml --record --out $(SIGNOFF_DIR)/cmp_lane_eco || status=1; \
 	$(MAKE) -k -j 2 project-checks handoff-views || status=1; exit $$status
+
+# FAST SPEED GRADE
+# A clean build of the fast grade to GDS in its own folder, its sign-off with the record, the own
+# checks on its RTL and database and its hand-off views. Release 1.1's build is left alone.
+.PHONY: signoff-fast project-checks-fast handoff-views-fast
+FAST = $(MAKE) GRADE=fast
+FAST_CHECK_VARS = SIM_DESIGN=fast/design.json SIM_PLUSARGS=+expected_id=434d0002 SIM_CHECK_DIR=build/sim_fast \
+                  SCAN_CHECK_DIR=build/scan_fast
+
+signoff-fast:
+	$(FAST) clean-flow
+	$(FAST) final
+	status=0; signoff run signoff/cmp_lane_fast.toml --record --out $(SIGNOFF_DIR)/cmp_lane_fast || status=1; \
+	$(MAKE) -k -j 2 project-checks-fast handoff-views-fast || status=1; exit $$status
+
+project-checks-fast:
+	$(FAST) -k $(PROJECT_CHECKS) $(FAST_CHECK_VARS)
+
+handoff-views-fast:
+	$(FAST) -k handoff final-image units-image
+	$(FAST) handoff-readback
 
 # The checks run one at a time beside the views, since the scan check has a time-out.
 project-checks:

@@ -16,6 +16,14 @@ repair_tie_fanout -separation 1 [get_lib_pins */[join $::env(TIE_LOW) /]]
 repair_tie_fanout -separation 1 [get_lib_pins */[join $::env(TIE_HIGH) /]]
 repair_design -slew_margin 10 -cap_margin 10
 
+# SETUP BEFORE THE TREE
+# A grade with little margin repairs setup on the placement too, with ideal clocks, so that the
+# tree stage starts near closure (specification, Speed grades). The base grade leaves it to the
+# stages after the tree.
+if {$::env(PLACE_REPAIR_TIMING)} {
+  repair_timing -setup -repair_tns 100 -setup_margin $::env(PLACE_SETUP_MARGIN)
+}
+
 # New buffers and tie cells join the supply nets.
 global_connect
 write_db $::env(BUILD_DIR)/3_2_repair.odb

@@ -1,6 +1,6 @@
 # One corner and one mode a session, as sign-off times them.
 set ::env(CELL_LIBS) $::env(ECO_CELL_LIBS)
-set ::env(FLOW_SDC) constraints/$::env(ECO_MODE).sdc
+set ::env(FLOW_SDC) $::env(SDC_DIR)/$::env(ECO_MODE).sdc
 source flow/libs.tcl
 source flow/boundary_pins.tcl
 source flow/eco_split.tcl

@@ -1,5 +1,5 @@
 set mode $::env(HANDOFF_MODE)
-set ::env(FLOW_SDC) constraints/$mode.sdc
+set ::env(FLOW_SDC) $::env(SDC_DIR)/$mode.sdc
 source flow/libs.tcl
 read_db $::env(BUILD_DIR)/7_final.odb
 read_spef $::env(BUILD_DIR)/7_final.spef
@@ -15,7 +15,8 @@ write_sdc -no_timestamp $handoff/$::env(TOP)_$mode.body.sdc
 # EXCEPTION REASONS
 # Every exception in the source constraints is listed with the comment lines written above it.
 set reasons {}
-foreach file [list $::env(FLOW_SDC) constraints/common.sdc] {
+# A grade's SDC reads the base's constraint source, which holds the exceptions.
+foreach file [lsort -unique [list $::env(FLOW_SDC) constraints/$mode.sdc constraints/common.sdc]] {
   set comments {}
   set command ""
   foreach line [split [read [set channel [open $file]]] \n] {
@@ -44,7 +45,7 @@ foreach file [list $::env(FLOW_SDC) constraints/common.sdc] {
 # HAND-OFF FILE
 set body [open $handoff/$::env(TOP)_$mode.body.sdc]
 set sdc [open $handoff/$::env(TOP)_$mode.sdc w]
-puts $sdc "# $::env(TOP) in $mode mode, written by flow/8_4_sdc.tcl from constraints/$mode.sdc on the routed database."
+puts $sdc "# $::env(TOP) in $mode mode, written by flow/8_4_sdc.tcl from $::env(FLOW_SDC) on the routed database."
 puts $sdc "# Times are in ps and capacitances in fF. Port delays are referenced to the clock pin of the register"
 puts $sdc "# nearest the mean clock arrival of the port's domain at the slow corner (-reference_pin)."
 puts $sdc "#"

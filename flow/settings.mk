@@ -70,6 +70,9 @@ export SPARE_REGISTERS = core_clk 16 mc_clk 4 meta_clk 8 ring_clk 6
 export SPARE_CLONED_DOMAINS = mc_clk meta_clk
 
 # PLACEMENT
+# Setup repair before the tree is off in this grade (see flow/3_2_repair.tcl).
+export PLACE_REPAIR_TIMING = 0
+export PLACE_SETUP_MARGIN = 0
 export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,25 @@
+# FAST SPEED GRADE
+# Settings of the fast grade, core_clk at 900 ps, on top of flow/settings.mk: the same outline,
+# pins, macros, power grid, spare cells and scan as the base grade (specification, Speed grades).
+export BUILD_DIR ?= build/fast
+DESIGN_FILE = fast/design.json
+export SDC_DIR = constraints/fast
+
+# SYNTHESIS
+# ABC's delay target at the same share of the period as the base grade's 600 ps of 1,000.
+export ABC_DELAY_PS = 540
+
+# VT
+# SLVT is open to every repair in this grade, not only to the clock tree, within SLVT_MAX_PCT.
+export CLOCK_ONLY_CELLS =
+
+# PLACEMENT
+# Setup is repaired on the placement too, to a margin that the tree's skew takes back.
+export PLACE_REPAIR_TIMING = 1
+export PLACE_SETUP_MARGIN = 20
+
+# SIGN-OFF
+SIGNOFF_CONFIG = signoff/cmp_lane_fast.toml
+SIGNOFF_EARLY_DIR = build/signoff_early_fast
+# The grade has no metal-only ECO: its ECO folder lies inside its own build folder.
+ECO_BUILD_DIR = $(BUILD_DIR)/eco
