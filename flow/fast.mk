@@ -1,7 +1,8 @@
 # FAST SPEED GRADE
 # Settings of the fast grade, core_clk at 900 ps, on top of flow/settings.mk: the same outline,
 # pins, macros, power grid, spare cells and scan as the base grade (specification, Speed grades).
-export BUILD_DIR ?= build/fast
+# Plain assignments, since a make of the base grade exports its own values to this one.
+export BUILD_DIR = build/fast
 DESIGN_FILE = fast/design.json
 export SDC_DIR = constraints/fast
 
