@@ -516,6 +516,26 @@ handoff-readback: | $(CELL_LIBS) $(FAST_CELL_LIBS)
 	@grep -E '^(lef|liberty)' $(B)/logs/handoff_abstract.log >> $(B)/reports/handoff_readback.rpt
 	@cat $(B)/reports/handoff_readback.rpt
 
+# GRADE PLAN
+# A routed database timed with a grade's func constraints at SS and at FF, one corner a session,
+# with failing endpoints and TNS by path class.
+GRADE_DB ?= $(B)/7_final.odb
+GRADE_SPEF ?= $(B)/7_final.spef
+GRADE_SDC ?= constraints/fast/func.sdc
+GRADE_REPORT ?= $(B)/reports/grade_slack.rpt
+run_grade = echo "openroad scripts/grade_slack.tcl ($(1))" && \
+            GRADE_DB=$(GRADE_DB) GRADE_SPEF=$(GRADE_SPEF) GRADE_SDC=$(GRADE_SDC) GRADE_CELL_LIBS="$(2)" \
+              $(OPENROAD) scripts/grade_slack.tcl > $(B)/logs/grade_slack_$(1).log 2>&1 || \
+              { tail -20 $(B)/logs/grade_slack_$(1).log; exit 1; }
+
+.PHONY: grade-slack
+grade-slack: | $(CELL_LIBS) $(FAST_CELL_LIBS)
+	@mkdir -p $(B)/logs $(B)/reports
+	@$(call run_grade,ss,$(CELL_LIBS))
+	@$(call run_grade,ff,$(FAST_CELL_LIBS))
+	python3 scripts/grade_slack_table.py --log ss=$(B)/logs/grade_slack_ss.log --log ff=$(B)/logs/grade_slack_ff.log > $(GRADE_REPORT)
+	@cat $(GRADE_REPORT)
+
 # CONTINUOUS INTEGRATION
 SIGNOFF_CI_DIR ?= build/signoff_ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants

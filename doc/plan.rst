@@ -498,8 +498,9 @@ The tree's cells are SLVT: the scan clock mux (AO22x2), the dividing gates
 are 17 to 20% faster than the LVT cells of the same size, and they are the
 only SLVT cells in the block, about 1% of its cells. The first full tree in
 LVT (run R2) reached 388 ps at a decode bank's clock pin and 354 ps at the
-registers beside it on global-route parasitics, against 350. Every other cell is LVT or RVT, and every
-stage but the clock tree keeps SLVT cells out of use.
+registers beside it on global-route parasitics, against 350. In the base grade every other cell is LVT or
+RVT, and every stage but the clock tree keeps SLVT cells out of use (the
+fast grade opens SLVT to repair, see Speed grades).
 
 The stages below are measured in run R3 on global-route parasitics, along the
 path to the latest clock pin of each domain, in ps.
@@ -640,6 +641,65 @@ Budgets and margins
   for the logic on each side, so the encode copy address comes straight from
   the E0 register through the bucket hash, and the decode bank output is
   registered after the entry select.
+
+Speed grades
+------------
+
+The block has two speed grades with the same function, outline, pins, macros,
+power grid, spare cells and scan chains, so that either drops into the same
+place on the chip. The fast grade carries release 1.1's function (rtl/ with
+the three files of eco/rtl), synthesized as ordinary logic, so raw_only and
+ID 0x434D0002 are no ECO there.
+
+===============================  ============  ============
+figure                           base          fast
+===============================  ============  ============
+core_clk period                  1,000 ps      900 ps
+mc_clk and meta_clk periods      2.0, 4.0 ns   1.8, 3.6 ns
+setup uncertainty, core to meta  30 to 120 ps  27 to 108 ps
+host port budget                 400 ps        360 ps
+memory port budget               1,000 ps      900 ps
+metadata port budget             1,800 ps      1,620 ps
+64x256 and 256x128 macro power   4.0 mW        4.45 mW
+256x64 macro power               1.0 mW        1.12 mW
+===============================  ============  ============
+
+ring_clk and scan_clk stay at 10 ns, hold uncertainty at 8 ps, and the
+latency and throughput goals are counted in core cycles in both grades.
+Both grades read one constraint source. A grade's SDC sets its core_clk
+period, and every period, uncertainty, port budget and crossing bound follows
+from it at the same share as in the base grade, so the two cannot drift apart.
+
+Closing 100 ps more out of the same logic is an implementation job. The plan
+by path class, from the base's routed database timed with the fast grade's
+constraints (runs, Fast speed grade):
+
+- Register to register in core_clk: the decode delta adders into the host read
+  data and the packer's size and offset logic lead. SLVT is open to every
+  repair stage in the fast grade (in the base only the clock tree uses it),
+  and repair_timing swaps Vt ahead of sizing and buffering. The budget is 25%
+  of all cells, and no unit may pass 25% of its own cells, so that leakage
+  stays spread. Setup is also repaired on the placement with ideal clocks, to
+  +20 ps, so that the tree starts near closure.
+- Host port paths: every port is already registered next to its pins, and the
+  budget loses 40 ps in each direction. These paths are sized and swapped like
+  the rest.
+- SRAM reads and writes: the macros' typical-only Liberty with its 10% derate
+  keeps them close. They take Vt swaps on the logic beside them, with the
+  macros where they are, since the outline and pins are fixed.
+- Memory and metadata ports and the core to mc_clk and meta_clk crossings:
+  a period of 1.8 or 3.6 ns leaves them margin, so they need no fix of their
+  own.
+- Synthesis maps for 540 ps in ABC, the same share of the period as the
+  base's 600 ps.
+- Useful skew is not used. The base tree already reaches about 340 ps on
+  core_clk at the tree stage, against 350, so the clock tree is built as in
+  the base grade and must reach the same limits: insertion delay at most
+  350 ps on core_clk and 420 ps on mc_clk and meta_clk, and skew at most 80 ps
+  within each domain and on every path among the related clocks.
+
+An RTL change is allowed only for a path that no placement, sizing, Vt swap
+or skew can close, and none was needed.
 
 Test
 ----
