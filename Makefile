@@ -536,6 +536,31 @@ grade-slack: | $(CELL_LIBS) $(FAST_CELL_LIBS)
 	python3 scripts/grade_slack_table.py --log ss=$(B)/logs/grade_slack_ss.log --log ff=$(B)/logs/grade_slack_ff.log > $(GRADE_REPORT)
 	@cat $(GRADE_REPORT)
 
+# LEAKAGE AND SLVT BY UNIT
+# Leakage does not follow the activity, so the TT Liberty alone serves, without a bench's switching.
+TT_CELL_LIBS := $(subst _$(CORNER)_,_TT_,$(CELL_LIBS))
+UNIT_DB ?= $(B)/7_final.odb
+
+.PHONY: unit-power lef-pins lef-pins-bad
+unit-power: | $(TT_CELL_LIBS)
+	@mkdir -p $(B)/logs $(B)/reports
+	UNIT_DB=$(UNIT_DB) UNIT_LIB_DIR=$(B)/lib UNIT_CELL_LIBS="$(notdir $(TT_CELL_LIBS))" $(OPENROAD) scripts/unit_power.tcl \
+	  > $(B)/logs/unit_power.log 2>&1 || { tail -20 $(B)/logs/unit_power.log; exit 1; }
+	@grep -v -E '^\[(WARNING|INFO)' $(B)/logs/unit_power.log | tee $(B)/reports/unit_power.rpt
+
+# PINS AND OUTLINE AGAINST ANOTHER RELEASE
+# The reference is another build's hand-off LEF, e.g. release 1.1's build/eco/handoff/cmp_lane.lef.
+LEF_REFERENCE ?= build/eco/handoff/cmp_lane.lef
+
+lef-pins:
+	python3 scripts/lef_pins.py $(LEF_REFERENCE) $(HANDOFF_DIR)/$(TOP).lef
+
+# The bad case moves one host pin by one grid in the grade's LEF as it is read.
+lef-pins-bad:
+	@if python3 scripts/lef_pins.py $(LEF_REFERENCE) $(HANDOFF_DIR)/$(TOP).lef --move-pin 'host_wr_data[0]'; then \
+	   echo "lef_pins passed a moved pin"; exit 1; fi
+	@echo "lef_pins refused the moved pin as expected"
+
 # CONTINUOUS INTEGRATION
 SIGNOFF_CI_DIR ?= build/signoff_ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants

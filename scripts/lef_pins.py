@@ -1,0 +1,251 @@
+import argparse
+import sys
+from decimal import Decimal, InvalidOperation
+
+MAX_NAMED = 20
+PIN_ATTRIBUTES = ("DIRECTION", "USE", "SHAPE", "MUSTJOIN", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY",
+                  "TAPERRULE")
+SHAPES = ("RECT", "POLYGON", "VIA")
+
+
+class LefError(Exception):
+    pass
+
+
+def numbers(words, path, number):
+    try:
+        return tuple(Decimal(word) for word in words)
+    except InvalidOperation:
+        raise LefError(f"{path}:{number}: cannot read the coordinates of '{' '.join(words)}'")
+
+
+def unreadable(path, number, line, name=None):
+    return LefError(f"{path}:{number}: cannot read '{line.strip()}'" + (f" in pin {name}" if name else ""))
+
+
+def read_lef(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise LefError(f"{path}: {error.strerror}")
+
+    lef = {"grid": None, "dbu": None, "macro": None, "size": None, "pins": {}}
+    pin = None
+    name = None
+    layer = None
+    port = None
+    section = None
+    index = 0
+    while index < len(lines):
+        number = index + 1
+        words = lines[index].split("#")[0].replace(";", " ; ").split()
+        index += 1
+        if not words:
+            continue
+
+        # STATEMENTS OVER SEVERAL LINES
+        if pin and words[0] in SHAPES:
+            while ";" not in words and index < len(lines):
+                words += lines[index].split("#")[0].replace(";", " ; ").split()
+                index += 1
+            if words[-1] != ";":
+                raise LefError(f"{path}:{number}: {words[0]} without its ';'")
+        keyword = words[0]
+
+        # LIBRARY
+        if lef["macro"] is None or section == "done":
+            if keyword == "MANUFACTURINGGRID":
+                lef["grid"] = numbers(words[1:2], path, number)[0]
+            elif keyword == "DATABASE" and words[1:2] == ["MICRONS"]:
+                lef["dbu"] = numbers(words[2:3], path, number)[0]
+            elif keyword == "MACRO" and lef["macro"] is None:
+                if len(words) != 2:
+                    raise unreadable(path, number, lines[number - 1])
+                lef["macro"] = words[1]
+                section = "macro"
+            continue
+
+        # MACRO
+        if section == "macro":
+            if keyword == "SIZE":
+                if len(words) != 5 or words[2] != "BY":
+                    raise unreadable(path, number, lines[number - 1])
+                lef["size"] = numbers([words[1], words[3]], path, number)
+            elif keyword == "PIN":
+                if len(words) != 2:
+                    raise unreadable(path, number, lines[number - 1])
+                if words[1] in lef["pins"]:
+                    raise LefError(f"{path}:{number}: pin {words[1]} a second time")
+                name = words[1]
+                pin = {"attributes": {}, "ports": []}
+                lef["pins"][name] = pin
+                section = "pin"
+            elif keyword == "OBS":
+                section = "obs"
+            elif keyword == "END" and words[1:] == [lef["macro"]]:
+                section = "done"
+            continue
+        if section == "obs":
+            if words == ["END"]:
+                section = "macro"
+            continue
+
+        # PIN
+        if section == "pin":
+            if keyword in PIN_ATTRIBUTES and words[-1] == ";" and len(words) >= 3:
+                pin["attributes"][keyword] = " ".join(words[1:-1])
+            elif keyword.startswith("ANTENNA") and len(words) >= 3 and words[-1] == ";":
+                pin["attributes"][" ".join([keyword] + words[2:-1])] = words[1]
+            elif words == ["PORT"]:
+                port = []
+                layer = None
+                pin["ports"].append(port)
+                section = "port"
+            elif words == ["END", name]:
+                pin = None
+                section = "macro"
+            else:
+                raise unreadable(path, number, lines[number - 1], name)
+            continue
+        if section == "port":
+            if keyword == "LAYER" and len(words) >= 3 and words[-1] == ";":
+                layer = words[1]
+            elif keyword == "CLASS" and len(words) == 3 and words[-1] == ";":
+                port.append(("CLASS", words[1]))
+            elif keyword in SHAPES and (layer or keyword == "VIA"):
+                values = words[1:-1]
+                mask = ()
+                if values[:1] == ["MASK"]:
+                    mask = tuple(values[:2])
+                    values = values[2:]
+                if keyword == "VIA":
+                    if len(values) < 3:
+                        raise unreadable(path, number, lines[number - 1], name)
+                    port.append((keyword, layer, mask, numbers(values[:2], path, number), values[2]))
+                else:
+                    if (keyword == "RECT" and len(values) != 4) or len(values) % 2 or not values:
+                        raise unreadable(path, number, lines[number - 1], name)
+                    port.append((keyword, layer, mask, numbers(values, path, number)))
+            elif words == ["END"]:
+                port = None
+                section = "pin"
+            else:
+                raise unreadable(path, number, lines[number - 1], name)
+
+    if lef["macro"] is None:
+        raise LefError(f"{path}: no MACRO")
+    if section != "done":
+        inside = f", inside {section.upper()} of pin {name}" if section in ("pin", "port") else ""
+        raise LefError(f"{path}: ends before END {lef['macro']}{inside}")
+    if lef["size"] is None:
+        raise LefError(f"{path}: MACRO {lef['macro']} has no SIZE")
+    return lef
+
+
+def move_pin(lef, name):
+    # The shift is one manufacturing grid, or one database unit when the abstract carries no grid.
+    if name not in lef["pins"]:
+        raise LefError(f"no pin {name} to move")
+    step = lef["grid"] or (1 / lef["dbu"] if lef["dbu"] else Decimal("0.001"))
+    for port in lef["pins"][name]["ports"]:
+        for position, shape in enumerate(port):
+            if shape[0] == "RECT":
+                x1, y1, x2, y2 = shape[3]
+                port[position] = shape[:3] + ((x1 + step, y1, x2 + step, y2),)
+                return step
+    raise LefError(f"pin {name} has no RECT to move")
+
+
+def um(value):
+    return f"{value.normalize():f}"
+
+
+def text(shape):
+    if shape[0] == "CLASS":
+        return f"CLASS {shape[1]}"
+    layer = f"LAYER {shape[1]} " if shape[1] else ""
+    mask = f"{' '.join(shape[2])} " if shape[2] else ""
+    coordinates = " ".join(um(value) for value in shape[3])
+    return f"{layer}{shape[0]} {mask}{coordinates}" + (f" {shape[4]}" if shape[0] == "VIA" else "")
+
+
+def compare(first, second):
+    differences = []
+    if first["macro"] != second["macro"]:
+        differences.append(f"MACRO {first['macro']} against {second['macro']}")
+    if first["size"] != second["size"]:
+        differences.append("SIZE {}x{} against {}x{}".format(*(um(value) for value in first["size"] + second["size"])))
+
+    # PIN SETS AND ORDER
+    first_names = list(first["pins"])
+    second_names = list(second["pins"])
+    for name in first_names:
+        if name not in second["pins"]:
+            differences.append(f"pin {name} only in the first file")
+    for name in second_names:
+        if name not in first["pins"]:
+            differences.append(f"pin {name} only in the second file")
+    common = [name for name in first_names if name in second["pins"]]
+    second_common = [name for name in second_names if name in first["pins"]]
+    for position, (name, other) in enumerate(zip(common, second_common)):
+        if name != other:
+            differences.append(f"pin order: position {position + 1} is {name} against {other}")
+            break
+
+    # PIN CONTENTS
+    for name in common:
+        pin = first["pins"][name]
+        other = second["pins"][name]
+        for attribute in sorted(set(pin["attributes"]) | set(other["attributes"])):
+            value = pin["attributes"].get(attribute, "none")
+            other_value = other["attributes"].get(attribute, "none")
+            if value != other_value:
+                differences.append(f"pin {name}: {attribute} {value} against {other_value}")
+        if len(pin["ports"]) != len(other["ports"]):
+            differences.append(f"pin {name}: {len(pin['ports'])} PORTs against {len(other['ports'])}")
+            continue
+        for port_index, (port, other_port) in enumerate(zip(pin["ports"], other["ports"])):
+            if len(port) != len(other_port):
+                differences.append(f"pin {name} port {port_index + 1}: {len(port)} shapes against {len(other_port)}")
+                continue
+            for shape_index, (shape, other_shape) in enumerate(zip(port, other_port)):
+                if shape != other_shape:
+                    differences.append(f"pin {name} port {port_index + 1} shape {shape_index + 1}: "
+                                       f"{text(shape)} against {text(other_shape)}")
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare the pins and outline of two LEF abstracts.")
+    parser.add_argument("first")
+    parser.add_argument("second")
+    parser.add_argument("--move-pin", metavar="NAME",
+                        help="shift the first RECT of this pin in the second file by one grid (bad case)")
+    arguments = parser.parse_args()
+
+    try:
+        first = read_lef(arguments.first)
+        second = read_lef(arguments.second)
+        if arguments.move_pin:
+            step = move_pin(second, arguments.move_pin)
+            print(f"lef_pins: {arguments.move_pin} moved by {um(step)} um in {arguments.second}")
+    except LefError as error:
+        print(f"FAIL lef_pins: {error}")
+        return 1
+
+    differences = compare(first, second)
+    if not differences:
+        width, height = (um(value) for value in first["size"])
+        print(f"PASS lef_pins: {len(first['pins'])} pins, outline {width}x{height} equal")
+        return 0
+    for difference in differences[:MAX_NAMED]:
+        print(f"FAIL lef_pins: {difference}")
+    if len(differences) > MAX_NAMED:
+        print(f"FAIL lef_pins: {len(differences) - MAX_NAMED} more differences")
+    plural = "" if len(differences) == 1 else "s"
+    print(f"FAIL lef_pins: {len(differences)} difference{plural} between {arguments.first} and {arguments.second}")
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
