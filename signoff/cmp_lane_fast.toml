@@ -99,8 +99,10 @@ scheme = "qualified"
 from = ["u_reg_ring.core_status", "u_reg_ring.meta_status"]
 reason = "status held by its domain while its acknowledge is high, copied on the synchronized acknowledge"
 
+# The scan stitching orders each chain by place, so this grade's ring_clk chain ends on another
+# register than the base grade's (build/fast/reports/4_scan_chains.tsv).
 [[crossing]]
 scheme = "other"
-from = ["u_reg_ring.ring_out[3]"]
+from = ["u_reg_ring.frame_write"]
 to = ["scan_out[7]"]
 reason = "the last flop of the ring_clk scan chain drives scan_out[7]; the port carries data only in shift mode, on scan_clk"
