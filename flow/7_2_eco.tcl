@@ -34,6 +34,28 @@ set capacitance [sta::max_capacitance_violation_count]
 # internal hold a few picoseconds worse than the block alone.
 set hold_paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_TARGET)]
 set hold [llength $hold_paths]
+
+# CLOCK SLEW AT REGISTERS
+# Sign-off holds the slew at each register's clock pin to 60 ps at TT. In run R13 three spare
+# registers, far from the other sinks of their leaf nets, read 64 to 70 ps at FF and 67 to 72 ps
+# at TT, so the leaf wire sets it more than the corner does. Each such pin gets a clock buffer of
+# its own beside it. It is judged in the fast sessions only, which come first, so that every hold
+# round after them sees the new buffers.
+set clock_pins {}
+if {!$slow} {
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW_PS)} {
+      lappend clock_pins $pin
+    }
+  }
+}
+set clock_slew [llength $clock_pins]
+foreach pin $clock_pins {
+  puts [format "clock slew %5.1f ps  %s" [get_property $pin slew_max] [get_full_name $pin]]
+}
 puts "routed database, $::env(ECO_MODE) mode at $::env(ECO_CORNER): $setup setup, $hold hold (under $::env(ECO_HOLD_TARGET) ps),\
   $slew slew and $capacitance capacitance violations"
 foreach path $hold_paths {
@@ -97,7 +119,7 @@ if {$::env(ECO_VT_SWAP) && $slew + $capacitance > 0 && $setup + $hold == 0} {
   puts "after the swap: $slew slew and $capacitance capacitance violations"
 }
 
-if {$setup + $hold + $slew + $capacitance == 0} {
+if {$setup + $hold + $slew + $capacitance + $clock_slew == 0} {
   if {[llength $swapped]} {
     write_db $output.odb
     write_def $output.def
@@ -143,12 +165,36 @@ if {$slew + $capacitance > 0} {
     split_slew_nets $block $output.split.rpt $::env(ECO_SPLIT_BUFFER)
   }
 }
+foreach pin $clock_pins {
+  set name $::env(ECO_STAGE)_clock[lsearch $clock_pins $pin]
+  set sink_term [sta::sta_to_db_pin $pin]
+  insert_buffer -buffer_cell $::env(CTS_BUFFER) -buffer_name $name -net_name ${name}_net -load_pins $pin
+  set buffer [[[$sink_term getNet] getFirstOutput] getInst]
+  $buffer setLocation {*}[[$sink_term getInst] getLocation]
+  puts "clock buffer [$buffer getName] ([[$buffer getMaster] getName]) before [get_full_name $pin]"
+}
 if {$setup > 0} {
   repair_timing -setup -skip_buffer_removal
 }
 if {$hold > 0} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+  # repair_timing can give up on an endpoint (RSZ-0064: run R13 left a scan input at +1.6 ps at
+  # FF in both rounds), so each endpoint still under the target gets a delay cell of its own in
+  # front of its pin.
+  set index 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $::env(ECO_HOLD_TARGET)] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set name $::env(ECO_STAGE)_hold$index
+    insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -buffer_name $name -net_name ${name}_net -load_pins $pin
+    puts [format "delay cell %s (%s) before %s at %.1f ps" $name $::env(ECO_DELAY_CELL) [get_full_name $pin] [get_property $path slack]]
+    incr index
+  }
 }
 
 foreach inst [$block getInsts] {

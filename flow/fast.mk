@@ -19,6 +19,11 @@ export CLOCK_ONLY_CELLS =
 export PLACE_REPAIR_TIMING = 1
 export PLACE_SETUP_MARGIN = 20
 
+# ECO STAGE
+# Sign-off's clock slew limit is 60 ps at TT. Run R13's far leaf pins read 2 to 3 ps less at FF, so
+# pins over 55 ps at FF get a clock buffer beside them.
+export ECO_CLOCK_SLEW_PS = 55
+
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/cmp_lane_fast.toml
 SIGNOFF_EARLY_DIR = build/signoff_early_fast

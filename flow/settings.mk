@@ -96,6 +96,11 @@ export FAST_CORNER = FF
 # hold was +1.0 ps at FF, on a scan input, and flat timing at a top can read hold 4 to 6 ps worse.
 export ECO_HOLD_TARGET = 5
 export ECO_HOLD_MARGIN = 8
+# An endpoint that repair_timing leaves under the target gets this delay cell in front of its pin.
+export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_L
+# Register clock pins over this slew at FF get a clock buffer beside them. The base grade's pins
+# pass sign-off as built, so its bar stands above any slew and its routed database stays as it was.
+export ECO_CLOCK_SLEW_PS = 1000
 # A slew or capacitance miss alone is mended by an SLVT swap of its driver and of the buffers ahead
 # of it, up to ECO_VT_SWAP cells deep, which keeps the wires; 0 sends it to the repair round
 # instead (used to try the round's routing on a database that has no other miss).
