@@ -166,7 +166,8 @@ if {$slew + $capacitance > 0} {
   }
 }
 foreach pin $clock_pins {
-  set name $::env(ECO_STAGE)_clock[lsearch $clock_pins $pin]
+  # A Verilog name cannot start with the stage's digits.
+  set name eco_clock_$::env(ECO_STAGE)_[lsearch $clock_pins $pin]
   set sink_term [sta::sta_to_db_pin $pin]
   insert_buffer -buffer_cell $::env(CTS_BUFFER) -buffer_name $name -net_name ${name}_net -load_pins $pin
   set buffer [[[$sink_term getNet] getFirstOutput] getInst]
@@ -190,7 +191,7 @@ if {$hold > 0} {
     if {[get_property $pin is_port]} {
       continue
     }
-    set name $::env(ECO_STAGE)_hold$index
+    set name eco_hold_$::env(ECO_STAGE)_$index
     insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -buffer_name $name -net_name ${name}_net -load_pins $pin
     puts [format "delay cell %s (%s) before %s at %.1f ps" $name $::env(ECO_DELAY_CELL) [get_full_name $pin] [get_property $path slack]]
     incr index
