@@ -384,6 +384,55 @@ after release 1.1 (run R11):
 56 OAI21 and 57 OR2 gates, and 14 core_clk, 4 mc_clk, 8 meta_clk and 3
 ring_clk registers (runs/r11/eco_patch.txt).
 
+Fast speed grade
+----------------
+
+Release 1.2 adds a fast grade of the block, core_clk at 900 ps (1.11 GHz),
+with release 1.1's function. Its LEF has the same outline and the same
+1,024 pins, each on the same layer and rectangle and in the same order, as
+release 1.1's ECO database (``make GRADE=fast lef-pins`` on run R14's
+hand-off LEF against run R11's, rebuilt), so either grade drops into the
+same place. The views come from run R14's database into
+``build/fast/handoff/`` (``make GRADE=fast handoff``), with the grade's own
+SDC per mode.
+
+==========================================  ========  =========  =========
+interface                                   clock     outside    left to
+                                                      the block  the block
+==========================================  ========  =========  =========
+host write and read                         core_clk  360 ps     540 ps
+memory write and read                       mc_clk    900 ps     900 ps
+metadata out and in                         meta_clk  1,620 ps   1,980 ps
+ring_in, ring_out                           ring_clk  5 ns       5 ns
+por_rst_n, core_rst_n, scan and test pins   core_clk  360 ps     540 ps
+phase_mc, phase_meta                        core_clk  360 ps     540 ps
+==========================================  ========  =========  =========
+
+mc_clk and meta_clk are divided on the block as in the base grade (1.8 and
+3.6 ns), and ring_clk and scan_clk stay at 10 ns. Setup uncertainty is 27,
+54 and 108 ps, hold uncertainty 8 ps. In run R14's sign-off run the mean
+clock arrival at the port registers at SS was 265.7 ps for core_clk,
+274.4 ps for mc_clk and 265.7 ps for meta_clk, and the latest register clock
+pins were at 295.7 ps (core_clk), 270.4 ps (mc_clk) and 306.3 ps (meta_clk)
+in the clock report.
+
+Run R14's sign-off figures at TT on test=workload: 100.1 mW, 64.6 mW of it
+in the SRAMs (release 1.1: 90.4 mW), leakage 1.41 mW. The static IR drop is
+higher than the base grade's, since the macros' power follows the clock:
+
+====  =========  ========  ================================
+rail  drop       limit     left to the levels above
+====  =========  ========  ================================
+VDD   1.82%      2%        0.18%
+VSS   1.35%      2%        0.65%
+====  =========  ========  ================================
+
+The chip grid above the fast grade's M8 and M9 pins may therefore drop only
+0.18% on VDD, against 0.88% for release 1.0's figures. Hold is +7.4 ps at
+worst in sign-off (FF, shift mode). The hand-off SDC and Liberty read back
++4.5 ps there, so a top that times the views sees less margin in shift mode
+than sign-off does.
+
 Estimates and open items
 ------------------------
 

@@ -4,7 +4,7 @@ Runs
 Every run of the flow that decided something, in order. WNS and TNS are
 core_clk setup at SS with 5% derates and 3% uncertainty, hold is the worst
 hold slack of any clock, both in ps. Placement runs use estimated parasitics
-and ideal clocks. The figures of runs R3, R6, R8 and R11 are their sign-off runs', on
+and ideal clocks. The figures of runs R3, R6, R8, R11, R13 and R14 are their sign-off runs', on
 extracted parasitics: WNS at SS in func mode, hold the worst of both modes at
 SS, TT and FF. A dash is a figure that the stage does not give.
 
@@ -26,6 +26,9 @@ R8     e09d4ad  GDS, sign-off    10.2    0        1.0    0         0      11,131
 R9     e09d4ad  GDS              \-      \-       \-     0         0      11,270    53.2%
 R10    e09d4ad  GDS, stopped     \-      \-       \-     0         0      11,270    53.2%
 R11    e09d4ad  GDS, sign-off    12.6    0        7.0    0         0      11,270    53.2%
+R12    7b58e74  global route     -1.4    -5.0     29.6   0         \-     11,267    53.2%
+R13    7b58e74  GDS, sign-off    14.6    0        1.6    0         0      11,269    53.2%
+R14    7b58e74  GDS, sign-off    14.6    0        7.4    0         0      11,270    53.2%
 =====  =======  ===============  ======  =======  =====  ========  =====  ========  =====
 
 - P1: the first placement of the full RTL. Record "First placement".
@@ -108,6 +111,15 @@ R11    e09d4ad  GDS, sign-off    12.6    0        7.0    0         0      11,270
   and 30 checks), make signoff in 4 h 49 min. Figures from the base's
   sign-off run. Records "Base with spare cells" and "Metal-only
   ECO: CTRL.raw_only".
+- R12 to R14 are the fast speed grade, core_clk at 900 ps (fast/design.json,
+  the RTL of release 1.1's ECO). R12: ``make GRADE=fast groute``. R13:
+  ``make signoff-fast THREADS=8`` on a fresh clone of d63afff, the same
+  stages as R12 through global route. Its sign-off run failed the clock
+  slew at three far spare registers (72.3 ps at TT against 60), with hold
+  +1.6 ps at FF. R14: R13's routed database through the ECO stage of
+  18e7c66, which buffers those clock pins. Full sign-off SIGNOFF PASS (28
+  checks), then ``--release``. This is release 1.2. Record "Fast speed
+  grade".
 - E1 to E4 are trials of the ECO stage on a copy of R3's routed database,
   E5 and E6 on R5's and E7 on R8's, listed in the record "Closure run".
   E7 is the only one with a full sign-off run (SIGNOFF PASS).

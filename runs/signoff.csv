@@ -39,3 +39,24 @@ cmp_lane_eco,setup_slack_ns,0.012874
 cmp_lane_eco,synth_cells,65003
 cmp_lane_eco,timed_endpoints,57998
 cmp_lane_eco,wire_length_um,552297
+cmp_lane_fast,bench_dec_latency_cycles,8
+cmp_lane_fast,bench_enc_latency_cycles,13
+cmp_lane_fast,bench_install_rd_hold_cycles,146
+cmp_lane_fast,bench_install_wr_hold_cycles,166
+cmp_lane_fast,bench_raw_only_enc_latency_cycles,13
+cmp_lane_fast,bench_raw_only_wr_cycles_per_line,4
+cmp_lane_fast,bench_rd_cycles_per_line,4
+cmp_lane_fast,bench_wr_cycles_per_line,4
+cmp_lane_fast,cell_area_um2,11075.2
+cmp_lane_fast,core_area_um2,46096
+cmp_lane_fast,die_area_um2,48008.7
+cmp_lane_fast,excepted_endpoints,248
+cmp_lane_fast,exceptions,20
+cmp_lane_fast,hold_slack_ns,0.007375
+cmp_lane_fast,max_delays_ns,16.3
+cmp_lane_fast,period_ns,0.9
+cmp_lane_fast,power_mw,100.069
+cmp_lane_fast,setup_slack_ns,0.014587
+cmp_lane_fast,synth_cells,65003
+cmp_lane_fast,timed_endpoints,58010
+cmp_lane_fast,wire_length_um,552914

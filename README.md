@@ -1,7 +1,8 @@
 # cmp_lane
 
 cmp_lane is one of the four inline compression lanes of a CXL memory
-expander, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). Write lines of 64 bytes
+expander, in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), with a fast speed grade
+at 1.11 GHz on the same outline and pins. Write lines of 64 bytes
 from the host are compressed word by word against a 512-entry dictionary
 (zero, index, index plus an 8-bit delta, or raw) and leave toward the memory
 controller as one or two 256-bit beats. Read lines come back, are expanded
@@ -20,12 +21,81 @@ don't show their unit take the unit of their neighbours on small nets, so
 the borders are approximate. runs/layout.png shows the same layout with its
 metal.
 
-Status: run R11, ``make signoff THREADS=8`` on a fresh clone of b888c85
-from an empty build folder, ended the base's full sign-off run in SIGNOFF
-PASS (28 checks) and the ECO's in SIGNOFF PASS (29 checks, frozen among
-them), with every own check and hand-off read-back passing. ``signoff run
-signoff/cmp_lane_eco.toml --release`` on its build then ended in SIGNOFF
-PASS (30 checks, record included; runs/r11/release.txt).
+Status: release 1.2 adds a fast speed grade, core_clk at 900 ps (1.11
+GHz) with release 1.1's function, outline and pins. Run R14's full sign-off
+run on signoff/cmp_lane_fast.toml ended in SIGNOFF PASS (28 checks),
+and ``--release`` on it in SIGNOFF PASS (29 checks, record included;
+runs/fast/r14_release.txt).
+Release 1.1 stays as released: run R11's base and ECO at SIGNOFF PASS.
+
+## Release 1.2: fast speed grade
+
+Release 1.2 is the design of commit 18e7c66, signed off by run R14.
+The grade has the same function as release 1.1 (rtl/ with the three files
+of eco/rtl, synthesized as ordinary logic, so raw_only and ID 0x434D0002 are
+no ECO there), the same die, pins, macros, power grid, spare cells and scan
+chains, and its own limits (signoff/cmp_lane_fast.limits.toml): core_clk
+900 ps, mc_clk 1.8 ns, meta_clk 3.6 ns, port budgets and setup uncertainty
+at the same share of each period as the base grade. The specification's
+section Speed grades gives the figures and the plan; the record "Fast speed
+grade" under runs/ gives the runs.
+
+Changed since release 1.1:
+
+- constraints/func.sdc derives every period, uncertainty, port budget and
+  crossing bound from the core_clk period. constraints/fast reads it at
+  900 ps; at the base's 1,000 ps it resolves to the same SDC as before
+  (write_sdc of both compared equal on run R11's placement).
+- The grade's own design file (fast/design.json), settings (flow/fast.mk on
+  top of flow/settings.mk), build folder (build/fast) and sign-off
+  configuration (signoff/cmp_lane_fast.toml). SLVT is open to every repair
+  stage in the fast grade, setup is repaired on the placement with ideal
+  clocks to +20 ps, and ABC maps for 540 ps.
+- The ECO stage puts a delay cell before an endpoint that repair_timing
+  leaves under the hold target, and, in the fast grade, a clock buffer
+  beside a register clock pin over 55 ps at FF.
+- New own scripts: ``make grade-slack`` (a routed database timed with a
+  grade's constraints, by path class), ``make unit-power`` (leakage and SLVT
+  share by unit at TT) and ``make lef-pins`` (the hand-off LEF's pins and
+  outline against another build's).
+- CI also runs the fast grade's flow through placement and ``signoff run
+  --early`` on its placed database.
+
+Run R14 is run R13's routed database (``make signoff-fast`` on a fresh
+clone of d63afff) taken through the ECO stage of 18e7c66 and signed off:
+setup +14.6 ps at SS, hold +7.4 ps at FF, clock slew 56.2 ps at TT after
+R13 failed it at 72.3 ps on three far spare registers. A fresh clone of the
+release commit (built to global route at 1d86b31, whose earlier stages are the
+same) rebuilt R14's database, with an equal DEF and SPEF (record "Fast
+speed grade"). The plan came from release 1.1's routed
+database timed at 900 ps: 1,854 failing endpoints, worst -79.7 ps, almost
+all behind the mc_clk phase flag and the decode delta adders
+(runs/fast/plan_r11.txt).
+
+Still open in release 1.2:
+
+- R14 is not one ``make signoff-fast`` from a fresh clone: its stages before
+  the ECO stage come from R13 at d63afff. A fresh clone of the release commit
+  rebuilt the same database but was not signed off.
+- The hand-off views read back hold +4.5 ps at FF in shift mode, while
+  sign-off gives +7.4 ps (runs/fast/r14_checks.txt).
+- Release 1.1's base was not rebuilt with the ECO stage of 18e7c66. Its
+  clock buffer step is off, and its delay cell step acts only where
+  repair_timing leaves an endpoint under the target, which no round of R11
+  did.
+- The VDD drop of 1.82% leaves 0.18% of the 2% to the chip grid.
+
+![fast grade layout by unit, run R14](runs/layout_fast_units.png)
+
+How to build either grade:
+
+- Release 1.1: ``make signoff`` (base, sign-off, metal-only ECO, its
+  sign-off, own checks and views), as in run R11.
+- Release 1.2: ``make signoff-fast`` builds the fast grade from an empty
+  build/fast to GDS, runs its full sign-off with ``--record``, the own checks
+  on its database and its hand-off views. ``make GRADE=fast TARGET`` runs any
+  flow stage or check on the grade (``place``, ``groute``, ``final``,
+  ``clock-report``, ``handoff``).
 
 ## Release 1.1
 
@@ -102,49 +172,36 @@ its database checked 249 of the die's 486 windows, with 0 markers
 
 ## Targets and results
 
-The table gives release 1.0's figures, from run R8 (record "Closure run"
-under runs/): sign-off figures from its full sign-off run, clock figures
-from `make clock-report` on its final database with the extracted SPEF.
-Release 1.1's figures from run R11 are in the records "Base with spare
-cells" and "Metal-only ECO: CTRL.raw_only" and in runs/r11/; in the ECO's
-sign-off run: setup +12.9 ps at SS in func mode, hold +7.0 ps at FF in both
-modes, utilization 53.2%, IR drop 1.27%, power 90.4 mW at TT, insertion
-delay 276.1 ps on core_clk and 278.6 ps on meta_clk, skew 55.3 ps at worst,
-the throughput and latency figures unchanged (4.000, 13 and 8 cycles), and
-raw_only lines at 4 cycles a line with encode latency 13. The SRAMs' Liberty
-is typical only (with a 10% derate in the SDC), so paths through them are
-estimates.
+One column for each signed-off design: release 1.1's ECO from run R11 and
+the fast grade of release 1.2 from run R14. Sign-off figures come from each
+design's full sign-off run, clock figures from `make clock-report` on its
+final database with the extracted SPEF, the SLVT share from the flow's final
+report. Where R11's ECO run did not keep a figure, the base's sign-off run
+of R11 gives it, marked (base). Release 1.0's figures are in the record
+"Closure run" and runs/r8/. The SRAMs' Liberty is typical only (with a 10%
+derate in the SDC), so paths through them are estimates.
 
-| target | limit | measured | run |
+| target | limit, base / fast | release 1.1 ECO, R11 | release 1.2 fast grade, R14 |
 |---|---|---|---|
-| write throughput | 4 cycles a line | 4.000 | bench test=workload, sign-off R8 |
-| read throughput | 4 cycles a line | 4.000 | bench test=workload, sign-off R8 |
-| encode latency | 14 cycles | 13 | bench test=latency, sign-off R8 |
-| decode latency | 10 cycles | 8 | bench test=latency, sign-off R8 |
-| cells | 100,000 ceiling | 65,052 after synthesis (sign-off's synth_cells), 73,910 placed logic cells (sign-off's placed_cells), 80,593 with the 6,683 tap cells (the flow's count) | sign-off R8, 7_final report |
-| utilization | 53% | 52.9% (10,936 um2 of cells, 13,247 um2 of macros in 46,096 um2) | sign-off R8 |
-| die area | 48,009 um2 | 48,009 um2 (267.786 x 179.28 um) | sign-off R8 |
-| setup, func mode | 0 ps | +10.2 SS, +152.1 TT, +233.3 FF | sign-off R8 |
-| hold, func mode | 0 ps | +11.5 SS, +6.8 TT, +1.0 FF | sign-off R8 |
-| setup, shift mode | 0 ps | +1138.3 SS, +1306.5 TT, +1398.0 FF | sign-off R8 |
-| hold, shift mode | 0 ps | +11.5 SS, +6.8 TT, +1.0 FF | sign-off R8 |
-| insertion delay core_clk | 350 ps | 279.0 max, 255.9 mean | R8, clock report |
-| insertion delay mc_clk, meta_clk | 420 ps | 269.9 and 270.8 max | R8, clock report |
-| skew in and across core, mc, meta | 80 ps | 58.7 worst (core_clk to core_clk) | R8, clock report |
-| SLVT share | 25% of cells | 1.0% (the clock tree's cells and one gate swapped by the ECO stage) | R8, 7_final report |
-| static IR drop | 2% a rail | VDD 1.12%, VSS 1.64% | sign-off R8 |
-| power | none | 90.2 mW at TT on test=workload, 58.3 of it in the SRAMs | sign-off R8 |
-| signal layers | M1 to M7 | M2 to M7, 546,301 um of wire | sign-off R8 |
-| routing, DRC, LVS | clean | 0 router violations, opens or shorts; DRC 0 markers in the 98 of 486 windows the deck ran on (46,812 markers in 17 rules that stock blocks break too are not judged); LVS clean, traced from metal to cell pins since the kit has no LVS deck | sign-off R8 |
-| mutants | 85% of 30, 70% of 20 | 93.3% and 90.0% | sign-off R8 |
-| coverage | 90% lines and branches | 99.9% and 99.1% | sign-off R8 |
-
-Two cell counts appear above. The unit table of synthesis (65,587) sums the
-cells of each unit before the netlist is flattened, and sign-off's
-synth_cells (65,052) counts the standard cells of the flat netlist, after
-flattening and its clean-up removed 535 cells (registers and gates whose
-outputs nothing reads, and buffers between units). The specification's
-section Size gives both by unit.
+| core_clk period | 1,000 / 900 ps | 1,000 ps | 900 ps |
+| write, read throughput | 4 cycles a line | 4.000, 4.000 | 4.000, 4.000 |
+| encode, decode latency | 14, 10 cycles | 13, 8 | 13, 8 |
+| cells | 100,000 ceiling | 65,003 after synthesis, 82,044 in the flow's count | 65,003 after synthesis, 82,086 in the flow's count |
+| utilization | about 53% | 53.2% (11,075 um2 of cells) | 53.2% (11,075 um2 of cells) |
+| die area | 48,009 um2 | 48,009 um2 | 48,009 um2 |
+| setup, func mode | 0 ps | +12.9 SS; +156.6 TT, +235.9 FF (base) | +14.6 SS, +154.8 TT, +206.9 FF |
+| hold, both modes | 0 ps (own target +5) | +18.3 SS, +12.9 TT, +7.0 FF (base); +7.0 worst | +20.6 SS, +15.1 TT, +8.3 FF in func, +7.4 FF in shift; +7.4 worst |
+| setup, shift mode | 0 ps | +1130.7 SS (base) | +1226.7 SS |
+| insertion delay core_clk | 350 ps | 276.1 | 295.7 |
+| insertion delay mc_clk, meta_clk | 420 ps | 266.4, 278.6 | 270.4, 306.3 |
+| skew in and across core, mc, meta | 80 ps | 55.3 worst | 64.8 worst (core_clk to core_clk) |
+| SLVT share | 25% of cells | 1.0% | 1.3% (1,032 of 75,213 logic cells, 863 of them in the clock tree; no other unit over 8.2%) |
+| static IR drop | 2% a rail | 1.27% worst rail | VDD 1.82%, VSS 1.35% |
+| power at TT, test=workload | none | 90.4 mW, 1.41 mW of it leakage (base) | 100.1 mW, 1.41 mW of it leakage |
+| signal layers, wire | M1 to M7 | M2 to M7, 552,297 um | M2 to M7, 552,914 um |
+| routing, DRC, LVS | clean | clean (DRC in 98 windows) | clean (DRC in 98 windows) |
+| mutants | 85% of 30, 70% of 20 | 93.3% and 90.0% | 93.3% and 95.0% |
+| coverage | 90% lines and branches | 99.9% and 99.3% | 99.9% and 99.3% |
 
 ## Building and checking
 
@@ -159,8 +216,11 @@ installed `signoff` command, which the project needs and does not contain.
   that eco/rtl.patch and eco/tb.patch give the files in eco/, the divider and
   four-state simulations with their bad inputs, the flow through placement
   with the floorplan check and its bad input, and `signoff run --early` on
-  the placed database. The parts run side by side (`CI_JOBS`,
-  `SIGNOFF_CI_CORES`).
+  the placed database of each grade (the fast grade's flow runs through
+  placement in build/fast). The parts run side by side (`CI_JOBS`,
+  `SIGNOFF_CI_CORES`). `.ci/run` on a clean clone of d63afff, with an empty
+  HOME, THREADS=4 and SIGNOFF_CI_CORES=4, took 19 min 18 s on 15 cores while
+  flow runs of the fast grade shared them.
 - `make signoff` builds the base from an empty build folder to GDS and runs
   its full sign-off run, then the metal-only ECO on the base's database
   (`make eco-final`) and its full sign-off run with `--record`, the
@@ -206,11 +266,12 @@ configuration.
 | doc/ | the specification with its floorplan and clocking, the interface, the integration notes, the design review and the verification summary |
 | rtl/ | SystemVerilog, one module per file; rtl/models holds the macro models |
 | eco/ | the metal-only ECO of release 1.1: changed RTL and bench as full copies and patches, its design file |
+| fast/ | the fast speed grade's design file (release 1.1's files, core_clk at 900 ps) |
 | tb/ | the self-checking top-level bench |
 | model/ | the reference model |
 | tests/ | model tests, generated cases, own simulation and scan checks |
-| constraints/ | SDC for the func and shift modes |
-| flow/ | Yosys and OpenROAD scripts, one per stage, the hand-off views and their settings |
+| constraints/ | SDC for the func and shift modes, and constraints/fast, which reads them at the fast grade's period |
+| flow/ | Yosys and OpenROAD scripts, one per stage, the hand-off views, their settings and the fast grade's settings (flow/fast.mk) |
 | scripts/ | own checks on the layout and the clock trees, and the hand-off read-back |
 | signoff/ | sign-off configuration, the locked limits and the open items |
 | runs/ | the run table, a record of each run that decided something, layout pictures and report excerpts |
