@@ -218,9 +218,10 @@ installed `signoff` command, which the project needs and does not contain.
   with the floorplan check and its bad input, and `signoff run --early` on
   the placed database of each grade (the fast grade's flow runs through
   placement in build/fast). The parts run side by side (`CI_JOBS`,
-  `SIGNOFF_CI_CORES`). `.ci/run` on a clean clone of d63afff, with an empty
-  HOME, THREADS=4 and SIGNOFF_CI_CORES=4, took 19 min 18 s on 15 cores while
-  flow runs of the fast grade shared them.
+  `SIGNOFF_CI_CORES`). `.ci/run` on a clean clone of 595399b, with an empty
+  HOME, THREADS=4 and SIGNOFF_CI_CORES=4, took 21 min 11 s on 15 otherwise
+  idle cores, against the 20 aimed at (19 min 18 s at d63afff, with flow runs
+  beside it).
 - `make signoff` builds the base from an empty build folder to GDS and runs
   its full sign-off run, then the metal-only ECO on the base's database
   (`make eco-final`) and its full sign-off run with `--record`, the
