@@ -71,7 +71,8 @@ run_openroad = @mkdir -p $(B)/logs $(B)/reports && echo "openroad flow/$(1).tcl"
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth scan floorplan tapcell pdn gplace place image final-image ci-flow check-floorplan \
         scan-chains cts route final clock-report clock-report-bad eco eco-patch eco-final signoff \
-        check-floorplan-bad signoff-early clean-flow ci model-tests signoff-function signoff-function-eco
+        check-floorplan-bad signoff-early clean-flow ci model-tests signoff-function signoff-function-eco \
+        signoff-function-fast
 
 all: place
 
@@ -166,7 +167,7 @@ $(B)/4_scan.odb: $(B)/4_scan.inputs
 scan-chains: $(B)/4_scan.odb
 
 # CLOCK TREE AND TIMING REPAIR
-CTS_VARS = CTS_BUFFER CTS_ROOT_BUFFER CTS_GATE CTS_MUX CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER GATE_SKEW_PS HOLD_MARGIN HOLD_DELAY_CELLS FAST_CORNER $(PLACE_VARS)
+CTS_VARS = CTS_BUFFER CTS_ROOT_BUFFER CTS_GATE CTS_SRAM_GATE CTS_MUX CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER GATE_SKEW_PS HOLD_MARGIN HOLD_DELAY_CELLS FAST_CORNER $(PLACE_VARS)
 
 $(B)/5_1_cts.inputs: $(B)/4_scan.odb FORCE
 	$(call inputs,$< flow/5_1_cts.tcl flow/report_timing.tcl $(COMMON_TCL) $(SDC_FILES),$(CTS_VARS))
@@ -568,19 +569,24 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 model-tests:
 	python3 -m pytest -q tests/test_model.py
 
-# The command takes every core it sees unless told, so its share is pinned: with the flow's THREADS
-# and a short check beside them, the parts fill the runner's 15 cores.
-SIGNOFF_CI_CORES ?= 10
+# The command takes every core it sees unless told, so each part's share is pinned. The three
+# designs' function checks run side by side with the flows: the base's, with its mutants, is the
+# longest and gets the most cores.
+SIGNOFF_CI_CORES ?= 6
+SIGNOFF_CI_SIDE_CORES ?= 4
 
 signoff-function:
 	signoff run signoff/cmp_lane.toml -j $(SIGNOFF_CI_CORES) --only $(CI_CHECKS) --out $(SIGNOFF_CI_DIR)
 
-# The ECO's function checks follow the base's in the same part, so that the two do not share the
-# cores. Its mutants run in its full sign-off run, to keep CI near its 20 minutes.
-CI_ECO_CHECKS ?= lock,design,bench,coverage
+# The ECO's and the fast grade's mutants run in their full sign-off runs, to keep CI within its
+# 20 minutes.
+CI_SIDE_CHECKS ?= lock,design,bench,coverage
 
-signoff-function-eco: signoff-function $(E)/rtl.stamp
-	signoff run signoff/cmp_lane_eco.toml -j $(SIGNOFF_CI_CORES) --only $(CI_ECO_CHECKS) --out $(SIGNOFF_CI_DIR)_eco
+signoff-function-eco: $(E)/rtl.stamp
+	signoff run signoff/cmp_lane_eco.toml -j $(SIGNOFF_CI_SIDE_CORES) --only $(CI_SIDE_CHECKS) --out $(SIGNOFF_CI_DIR)_eco
+
+signoff-function-fast:
+	signoff run signoff/cmp_lane_fast.toml -j $(SIGNOFF_CI_SIDE_CORES) --only $(CI_SIDE_CHECKS) --out $(SIGNOFF_CI_DIR)_fast
 
 # The parts run side by side, so the sign-off simulations start together with synthesis.
 # With -k every part runs to its end, and the target still fails if any part failed.
@@ -589,9 +595,9 @@ signoff-function-eco: signoff-function $(E)/rtl.stamp
 signoff-early-fast:
 	$(FAST) signoff-early
 
-CI_PARTS = signoff-function-eco ci-flow check-floorplan-bad signoff-early signoff-early-fast model-tests check-divider \
-           check-divider-bad check-xprop check-xprop-bad
-CI_JOBS ?= 5
+CI_PARTS = signoff-function signoff-function-eco signoff-function-fast ci-flow check-floorplan-bad signoff-early signoff-early-fast model-tests check-divider \
+           check-divider-bad check-xprop check-xprop-bad check-fast-patch check-fast-patch-bad
+CI_JOBS ?= 8
 
 ci:
 	$(MAKE) -k -j $(CI_JOBS) --output-sync=target --no-print-directory $(CI_PARTS)
@@ -633,6 +639,22 @@ signoff-fast:
 	$(FAST) final
 	status=0; signoff run signoff/cmp_lane_fast.toml --record --out $(SIGNOFF_DIR)/cmp_lane_fast || status=1; \
 	$(MAKE) -k -j 2 project-checks-fast handoff-views-fast || status=1; exit $$status
+
+# The fast grade's own RTL files are rtl/'s with fast/rtl.patch applied. The bad target changes a
+# line of a copy of them, which the check must refuse.
+.PHONY: check-fast-patch check-fast-patch-bad
+FAST_RTL_DIR ?= fast/rtl
+
+check-fast-patch:
+	@work=$$(mktemp -d) && cp -r rtl $$work/rtl && patch -s -d $$work -p1 < fast/rtl.patch && \
+	 for file in $(notdir $(wildcard fast/rtl/*.sv)); do \
+	   cmp -s $$work/rtl/$$file $(FAST_RTL_DIR)/$$file || { echo "check-fast-patch: FAIL $$file differs from rtl/$$file with fast/rtl.patch"; rm -rf $$work; exit 1; }; \
+	 done; rm -rf $$work; echo "check-fast-patch: PASS fast/rtl equals rtl/ with fast/rtl.patch"
+
+check-fast-patch-bad:
+	@work=$$(mktemp -d) && cp -r fast/rtl $$work/rtl && sed -i 's/(ce),/(we),/' $$work/rtl/sram_256x64.sv && \
+	 if $(MAKE) --no-print-directory check-fast-patch FAST_RTL_DIR=$$work/rtl; then rm -rf $$work; echo "check-fast-patch passed a changed copy"; exit 1; fi; \
+	 rm -rf $$work; echo "check-fast-patch-bad: PASS (the check refused a copy with the enable changed)"
 
 project-checks-fast:
 	$(FAST) -k $(PROJECT_CHECKS) $(FAST_CHECK_VARS)

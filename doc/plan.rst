@@ -649,7 +649,8 @@ The block has two speed grades with the same function, outline, pins, macros,
 power grid, spare cells and scan chains, so that either drops into the same
 place on the chip. The fast grade carries release 1.1's function (rtl/ with
 the three files of eco/rtl), synthesized as ordinary logic, so raw_only and
-ID 0x434D0002 are no ECO there.
+ID 0x434D0002 are no ECO there. Its SRAM wrappers gate the macros' clocks
+(Power of the fast grade).
 
 ===============================  ============  ============
 figure                           base          fast
@@ -698,8 +699,110 @@ constraints (runs, Fast speed grade):
   350 ps on core_clk and 420 ps on mc_clk and meta_clk, and skew at most 80 ps
   within each domain and on every path among the related clocks.
 
-An RTL change is allowed only for a path that no placement, sizing, Vt swap
-or skew can close, and none was needed.
+An RTL change for timing is allowed only for a path that no placement,
+sizing, Vt swap or skew can close, and none was needed. The fast grade's
+only RTL change is the SRAM clock gating for power (Power of the fast
+grade).
+
+Power of the fast grade
+-----------------------
+
+The expander's power plan holds each lane at the base grade's power, so the
+fast grade must draw at most 90.4 mW at TT on the workload at 900 ps (release
+1.1's figure at 1,000 ps), with leakage at most 1.41 mW. Release 1.2 drew
+100.1 mW (run R14). The figures below are from that run's sign-off power
+report and the workload's activity (runs, Fast grade power).
+
+==============================================  =========
+class, release 1.2 (run R14), dynamic           mW
+==============================================  =========
+SRAMs, the specification's fixed power          37.8
+SRAMs, Liberty (clock pin)                      25.5
+registers                                       16.4
+clock network                                   11.8
+combinational and repair buffers                7.1
+leakage, every cell and SRAM                    1.4
+total                                           100.1
+==============================================  =========
+
+The fixed SRAM power is the specification's and cannot be recovered. The
+SRAM models draw 1.345 pJ at each clock edge whatever the chip enable, and
+that is all of their Liberty power. The macros are clocked every cycle, while
+the workload holds ce high far less often:
+
+=========================  ========  ==========  ========  ===========
+SRAM                       clock     ce high     Liberty   saving
+=========================  ========  ==========  ========  ===========
+decode banks (4)           core_clk  7.8 to 8.3%  2.99 mW   2.75 mW each
+encode copies (4)          core_clk  65.9%       2.99 mW   1.02 mW each
+sampler values             meta_clk  39.9%       0.75 mW   0.45 mW
+sampler counts             meta_clk  33.2%       0.75 mW   0.50 mW
+=========================  ========  ==========  ========  ===========
+
+Each SRAM wrapper therefore gates the macro's clock by its chip enable. An
+ICG passes the edge of a cycle in which ce is high, so the macro sees exactly
+the edges at which it acts today, and ce_in stays connected, so no read or
+write changes. The saving is about 16 mW, and the ten gates cost about
+0.03 mW, so the estimate for the fast grade is 84 mW. The gates are RTL in
+the fast grade's own copies of the three wrappers (fast/rtl, with a patch
+against rtl/), behind the clk_gate wrapper that the other gates use, rather
+than inserted by synthesis. The change then shows in the RTL that the bench,
+the equivalence check and the four-state check read, and synthesis stays the
+same for both grades.
+
+- Test enable: tied low. No scan register lies behind an SRAM gate, and in
+  shift mode the macro is clocked by ce as in capture, as it is without the
+  gate. The gate takes no scan path.
+- Enable timing: ce comes from registers through one to four gates. The gate
+  is clocked earlier than the macro by its own delay and the wire to the
+  macro's clock pin, about 50 ps behind an ICGx4, and its enable must arrive
+  before its setup there. The enables had 342 to 528 ps of slack to the
+  macros in release 1.2, so the gate costs no closure. The clock-gate enables
+  are their own path class in the slack tables.
+- Gate size: the gate drives the macro's 25 fF clock pin. Behind an ICGx4 the
+  pin's slew was 71 to 73 ps at SS on placement parasitics, close to the
+  60 ps clock slew limit at TT, so the SRAM gates are ICGx8DC (SLVT, like
+  the other clock cells).
+- Clock tree: the gate's clock pin takes the place of the macro's. It is
+  taken off the tree while the tree is built and hung on the nearest leaf net
+  of its domain through the SRAM's own buffer, which moves up the tree while
+  the macro is clocked more than 20 ps after the register tree's mean. The
+  insertion delay is measured at the macro's clock pin, behind the gate.
+- Sampler tables: they are clocked by meta_clk, so their gate is the second
+  one below the meta_clk dividing gate. It passes a subset of meta_clk's
+  edges, each delayed by the gate alone, so the divided clocks keep their
+  alignment.
+- Reset and first access: the gate's latch follows ce whenever the clock is
+  low and holds no state across a cycle, so no reset reaches it. Most ce are
+  low in reset, but the sampler holds its tables' ce high through their
+  initialization after por_rst_n, and the macros then get every edge as
+  without the gate. The first access after a reset gets its edge like any
+  other.
+- IR drop: the macros draw their clock current in fewer cycles. Static drop
+  is judged at the average power, which falls.
+- The behavioural model drives rd_out unknown after a cycle without ce. With
+  the gate that cycle has no edge and rd_out holds. The encode row register
+  and the decode base register do load rd_out after an idle cycle, but only
+  into a stage whose valid is low, and every other reader takes rd_out only
+  after an access. No port can see the difference. The bench is two-state,
+  so neither grade's bench shows such a use.
+
+The register banks of host_if, dec_unpack, enc_pack and mc_if are enable
+flops whose clock pins toggle every cycle. Synthesis would put one gate on
+each of 74 enables of eight flops or more, 9,377 flops in all. Under the
+workload most of them are enabled in 2 to 8% of cycles (the host queue
+entries, the decode queue and line registers, the packer's entries), and
+the estimate of the saving is 16.5 mW: 11.7 mW of clock pins and 7.1 mW of
+leaf buffers, times the share of idle cycles. That would add 74 gated trees
+below the dividing gates, each to be balanced within the 80 ps skew limit,
+and a test enable on scan_en for every gate, which the shift-mode timing
+must then see. The SRAM gates alone reach the target with margin, so the
+register banks stay ungated in this grade, and their gating is the next
+step if the lane's power budget falls further.
+
+The enable duties were measured on a generic netlist of the fast grade's
+RTL with one gate per enable, simulated on the workload. The RTL's own
+twelve gates measured that way match sign-off's activity to three decimals.
 
 Test
 ----

@@ -5,9 +5,9 @@
     "rtl/clk_mux.sv",
     "rtl/sync_2ff.sv",
     "rtl/rst_sync.sv",
-    "rtl/sram_64x256.sv",
-    "rtl/sram_256x128.sv",
-    "rtl/sram_256x64.sv",
+    "fast/rtl/sram_64x256.sv",
+    "fast/rtl/sram_256x128.sv",
+    "fast/rtl/sram_256x64.sv",
     "rtl/clk_rst.sv",
     "rtl/host_if.sv",
     "rtl/enc_lane.sv",

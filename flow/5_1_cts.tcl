@@ -8,22 +8,36 @@ set block [ord::get_db_block]
 # SRAM CLOCK PINS
 # The tree builder would put the ten SRAMs on a macro tree of their own, clocked well apart from
 # their registers. Their clock pins leave the clock nets here and join the register trees below.
+# Where the SRAM's wrapper gates its clock (the fast grade), the gate's clock pin does so in the
+# SRAM's place, and the gate keeps its one-pin net to the SRAM.
 set macro_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set pin [$inst findITerm clk]
-  lappend macro_clocks [list $inst [[$pin getNet] getFirstOutput]]
+  set gate [[[$pin getNet] getFirstOutput] getInst]
+  set loads [llength [lsearch -all -exact [lmap iterm [[$pin getNet] getITerms] {$iterm isInputSignal}] 1]]
+  if {[string match ICG* [[$gate getMaster] getName]] && $loads == 1} {
+    lappend sram_gates [$gate getName]
+    set pin [$gate findITerm CLK]
+  }
+  lappend macro_clocks [list $inst $pin [[$pin getNet] getFirstOutput]]
   $pin disconnect
 }
+puts "SRAM clock gates: [llength $sram_gates] of [llength $macro_clocks] macros"
 
 # CLOCK CELLS
 # The RTL's clock gates and scan clock muxes are the smallest RVT cells. An ICGx1 took 124 ps and
 # a 177 ps slew to drive the root of the meta_clk tree, so each gets the drive of a tree buffer.
+# An SRAM's own gate drives the macro's 25 fF clock pin, which gave 71 to 73 ps of slew at SS
+# behind an ICGx4, so it gets the largest gate.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
+  if {[$inst getName] in $sram_gates} {
+    $inst swapMaster [$db findMaster $::env(CTS_SRAM_GATE)]
+  } elseif {[string match ICG* $master]} {
     $inst swapMaster [$db findMaster $::env(CTS_GATE)]
   } elseif {[string match u_clk_rst.u_*_mux.u_mux [$inst getName]]} {
     $inst swapMaster [$db findMaster $::env(CTS_MUX)]
@@ -72,8 +86,7 @@ proc leaf_nets {net} {
 set leaf_buffer [$db findMaster $::env(CTS_BUFFER)]
 set sram_buffers {}
 foreach item $macro_clocks {
-  lassign $item inst root_driver
-  set pin [$inst findITerm clk]
+  lassign $item inst pin root_driver
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance inf
@@ -162,8 +175,10 @@ set delay_buffer [$db findMaster $::env(CTS_ROOT_BUFFER)]
 set core_root [[$block findInst u_clk_rst.u_core_mux.u_mux] findITerm Y]
 
 # ring_clk is asynchronous to the register tree, so its gate stays where the tree builder put it.
+# An SRAM's gate hangs on the SRAM's buffer, which the next part places.
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_reg_ring.* [$inst getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_reg_ring.* [$inst getName]]
+      || [$inst getName] in $sram_gates} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
