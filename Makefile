@@ -482,7 +482,7 @@ handoff-lef: handoff-inputs
 handoff-netlist: handoff-inputs
 	$(call run_handoff,8_3_netlist)
 
-handoff-sdc: handoff-inputs | $(CELL_LIBS)
+handoff-sdc: handoff-inputs | $(CELL_LIBS) $(FAST_CELL_LIBS)
 	$(call run_handoff,8_4_sdc,func,HANDOFF_MODE=func)
 	$(call run_handoff,8_4_sdc,shift,HANDOFF_MODE=shift)
 

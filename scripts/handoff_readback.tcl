@@ -9,8 +9,6 @@ link_design $::env(TOP)
 read_spef $handoff/$::env(TOP).spef
 read_sdc $handoff/$::env(TOP)_$mode.sdc
 
-# The scan flops' D-pin checks hold only while SE is low in the cells' Liberty, so OpenSTA drops them
-# in shift mode, and shift-mode hold on functional D pins, which sign-off times, is not seen here.
 report_checks -path_delay max -format end -group_path_count 3
 report_checks -path_delay min -format end -group_path_count 3
 puts [format "readback %-5s %s  setup %8.1f ps  hold %8.1f ps" $mode $corner [worst_slack -max] [worst_slack -min]]

@@ -13,15 +13,15 @@ SIGNOFF_COMMAND = "signoff run signoff/cmp_lane_fast.toml --record"
 MACROS = ("fakeram7_64x256", "fakeram_256x128", "fakeram_256x64")
 PHYSICAL_CELL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 SEQUENTIAL_CELL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
-CLOCK_NAME = re.compile(r"^clk(buf|load)|^u_clk_rst\.u_\w+_mux\.u_mux$")
+CLOCK_NAME = re.compile(r"^(clk(buf|load)|eco_clock)|^u_clk_rst\.u_\w+_mux\.u_mux$")
 CLOCK_DIVISORS = {1: "core_clk", 2: "mc_clk", 4: "meta_clk"}
 
 # Cells that the flow made take a row by their name. Clock buffer names hold the unit that they
 # drive, so they are tested before the hierarchy.
 FLOW_ROWS = [
-    ("clock tree", re.compile(r"^clk(buf|load)")),
+    ("clock tree", re.compile(r"^(clk(buf|load)|eco_clock)")),
     ("spares", re.compile(r"^spare_")),
-    ("hold buffers", re.compile(r"^hold\d")),
+    ("hold buffers", re.compile(r"^(hold\d|eco_hold)")),
     ("repair buffers", re.compile(r"^(place|rebuffer|wire|load_slew|max_cap|clone|split)\d")),
     ("port buffers", re.compile(r"^(input|output)\d")),
     ("scan buffers", re.compile(r"^(scan_in|scan_en|test_mode)_buffer\d")),
