@@ -226,7 +226,7 @@ route: $(B)/6_route.odb
 
 # FINISHING
 FINAL_VARS = FILL_CELLS HOLD_MARGIN ECO_HOLD_TARGET ECO_HOLD_MARGIN HOLD_DELAY_CELLS $(PLACE_VARS)
-ECO_VARS = $(FINAL_VARS) ECO_VT_SWAP ECO_SPLIT_BUFFER ECO_DELAY_CELL ECO_CLOCK_SLEW_PS CTS_BUFFER
+ECO_VARS = $(FINAL_VARS) ECO_VT_SWAP ECO_SPLIT_BUFFER ECO_DELAY_CELL ECO_CLOCK_SLEW_PS CTS_BUFFER ECO_LEAKAGE_SLACK_PS ECO_LEAKAGE_FLOOR_PS
 
 $(B)/7_1_finish.inputs: $(B)/6_route.odb FORCE
 	$(call inputs,$< flow/7_1_finish.tcl flow/report_timing.tcl $(COMMON_TCL) $(SDC_FILES),$(FINAL_VARS))
@@ -246,25 +246,25 @@ run_eco = @mkdir -p $(B)/logs $(B)/reports && echo "openroad flow/7_2_eco.tcl ($
           grep -E '^(routed database|no repair|repair round|after the round)' $(B)/logs/$(1).log
 
 $(B)/7_2_eco_fast_shift.inputs: $(B)/7_1_finish.odb FORCE
-	$(call inputs,$< flow/7_2_eco.tcl flow/boundary_pins.tcl flow/eco_split.tcl $(COMMON_TCL) $(SDC_FILES),$(ECO_VARS))
+	$(call inputs,$< flow/7_2_eco.tcl flow/boundary_pins.tcl flow/eco_split.tcl flow/eco_leakage.tcl $(COMMON_TCL) $(SDC_FILES),$(ECO_VARS))
 
 $(B)/7_2_eco_fast_shift.odb: $(B)/7_2_eco_fast_shift.inputs | $(FAST_CELL_LIBS)
 	$(call run_eco,7_2_eco_fast_shift,7_1_finish,shift,$(FAST_CORNER),$(FAST_CELL_LIBS))
 
 $(B)/7_3_eco_fast_func.inputs: $(B)/7_2_eco_fast_shift.odb FORCE
-	$(call inputs,$< flow/7_2_eco.tcl flow/boundary_pins.tcl flow/eco_split.tcl $(COMMON_TCL) $(SDC_FILES),$(ECO_VARS))
+	$(call inputs,$< flow/7_2_eco.tcl flow/boundary_pins.tcl flow/eco_split.tcl flow/eco_leakage.tcl $(COMMON_TCL) $(SDC_FILES),$(ECO_VARS))
 
 $(B)/7_3_eco_fast_func.odb: $(B)/7_3_eco_fast_func.inputs | $(FAST_CELL_LIBS)
 	$(call run_eco,7_3_eco_fast_func,7_2_eco_fast_shift,func,$(FAST_CORNER),$(FAST_CELL_LIBS))
 
 $(B)/7_4_eco_slow_shift.inputs: $(B)/7_3_eco_fast_func.odb FORCE
-	$(call inputs,$< flow/7_2_eco.tcl flow/boundary_pins.tcl flow/eco_split.tcl $(COMMON_TCL) $(SDC_FILES),$(ECO_VARS))
+	$(call inputs,$< flow/7_2_eco.tcl flow/boundary_pins.tcl flow/eco_split.tcl flow/eco_leakage.tcl $(COMMON_TCL) $(SDC_FILES),$(ECO_VARS))
 
 $(B)/7_4_eco_slow_shift.odb: $(B)/7_4_eco_slow_shift.inputs
 	$(call run_eco,7_4_eco_slow_shift,7_3_eco_fast_func,shift,$(CORNER),$(CELL_LIBS))
 
 $(B)/7_final.inputs: $(B)/7_4_eco_slow_shift.odb FORCE
-	$(call inputs,$< flow/7_2_eco.tcl flow/boundary_pins.tcl flow/eco_split.tcl $(COMMON_TCL) $(SDC_FILES),$(ECO_VARS))
+	$(call inputs,$< flow/7_2_eco.tcl flow/boundary_pins.tcl flow/eco_split.tcl flow/eco_leakage.tcl $(COMMON_TCL) $(SDC_FILES),$(ECO_VARS))
 
 $(B)/7_final.odb: $(B)/7_final.inputs
 	$(call run_eco,7_final,7_4_eco_slow_shift,func,$(CORNER),$(CELL_LIBS))
@@ -595,8 +595,14 @@ signoff-function-fast:
 signoff-early-fast:
 	$(FAST) signoff-early
 
+# The fast grade's RTL differs in its SRAM wrappers, so its four-state check runs too.
+.PHONY: check-xprop-fast
+check-xprop-fast:
+	$(MAKE) --no-print-directory check-xprop SIM_DESIGN=fast/design.json SIM_PLUSARGS=+expected_id=434d0002 \
+	  SIM_CHECK_DIR=build/sim_fast_ci
+
 CI_PARTS = signoff-function signoff-function-eco signoff-function-fast ci-flow check-floorplan-bad signoff-early signoff-early-fast model-tests check-divider \
-           check-divider-bad check-xprop check-xprop-bad check-fast-patch check-fast-patch-bad
+           check-divider-bad check-xprop check-xprop-bad check-xprop-fast check-fast-patch check-fast-patch-bad
 CI_JOBS ?= 8
 
 ci:

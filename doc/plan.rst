@@ -743,7 +743,22 @@ Each SRAM wrapper therefore gates the macro's clock by its chip enable. An
 ICG passes the edge of a cycle in which ce is high, so the macro sees exactly
 the edges at which it acts today, and ce_in stays connected, so no read or
 write changes. The saving is about 16 mW, and the ten gates cost about
-0.03 mW, so the estimate for the fast grade is 84 mW. The gates are RTL in
+0.1 mW (their clock pins alone take 0.03 mW), so the estimate for the fast
+grade is 84 mW.
+
+Leakage is 1.29 mW in the macros, which gating does not change, and about
+0.12 mW in the cells, nearly all of it in LVT logic. The ten SLVT gates add
+about 0.5 uW, and a new placement moves the cells' share by about as much,
+so the fast grade recovers leakage where slack allows. In the ECO stage's
+last session (func mode at SS, on the routed database) every combinational
+cell off the clock network with more than 60 ps of setup slack takes its
+higher-Vt twin (LVT to RVT, SLVT repair cells to LVT), which leaks about a
+tenth as much and has the same footprint and pins, so no wire changes. A
+path that the swaps take under 20 ps gets its cells back, and so does a
+driver that then misses a slew or capacitance limit. Slower data cells
+only add hold margin. On run R14's database this swapped 47,136 cells, took
+the cells' leakage at SS from 418 to 130 uW and left the worst setup slack
+at +15.0 ps (+14.6 before). The gates are RTL in
 the fast grade's own copies of the three wrappers (fast/rtl, with a patch
 against rtl/), behind the clk_gate wrapper that the other gates use, rather
 than inserted by synthesis. The change then shows in the RTL that the bench,
@@ -759,10 +774,11 @@ same for both grades.
   before its setup there. The enables had 342 to 528 ps of slack to the
   macros in release 1.2, so the gate costs no closure. The clock-gate enables
   are their own path class in the slack tables.
-- Gate size: the gate drives the macro's 25 fF clock pin. Behind an ICGx4 the
-  pin's slew was 71 to 73 ps at SS on placement parasitics, close to the
-  60 ps clock slew limit at TT, so the SRAM gates are ICGx8DC (SLVT, like
-  the other clock cells).
+- Gate size: the gate drives the macro's 25 fF clock pin. An ICGx4 takes 51
+  to 60 ps there at SS, with 71 to 73 ps of slew, and an ICGx8DC 30 to 36 ps.
+  The SRAM gates are ICGx8DC (SLVT, like the other clock cells), so that the
+  macro's clock stays near its registers' and the hold margin at its inputs,
+  which the gate's delay takes at FF, stays near release 1.2's.
 - Clock tree: the gate's clock pin takes the place of the macro's. It is
   taken off the tree while the tree is built and hung on the nearest leaf net
   of its domain through the SRAM's own buffer, which moves up the tree while

@@ -31,8 +31,8 @@ puts "SRAM clock gates: [llength $sram_gates] of [llength $macro_clocks] macros"
 # CLOCK CELLS
 # The RTL's clock gates and scan clock muxes are the smallest RVT cells. An ICGx1 took 124 ps and
 # a 177 ps slew to drive the root of the meta_clk tree, so each gets the drive of a tree buffer.
-# An SRAM's own gate drives the macro's 25 fF clock pin, which gave 71 to 73 ps of slew at SS
-# behind an ICGx4, so it gets the largest gate.
+# An SRAM's own gate drives the macro's 25 fF clock pin: an ICGx4 took 51 to 60 ps at SS there, and
+# the largest gate 30 to 36, which keeps the macro's clock and input hold near release 1.2's.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[$inst getName] in $sram_gates} {

@@ -22,6 +22,14 @@ if {$::env(ECO_MODE) eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   set_false_path -hold -from [get_ports scan_in*]
 }
+# In the fast grade the last session, func mode at SS, first gives cells with setup slack to spare
+# their higher-Vt twins (flow/eco_leakage.tcl).
+set leakage_swaps 0
+if {$slow && $::env(ECO_MODE) eq "func" && $::env(ECO_LEAKAGE_SLACK_PS) > 0} {
+  source flow/eco_leakage.tcl
+  set leakage_swaps [recover_leakage $::env(ECO_LEAKAGE_SLACK_PS) $::env(ECO_LEAKAGE_FLOOR_PS) $output.leakage.rpt]
+}
+
 # Slew and capacitance are judged at both corners: in run R10 the scan enable pins of host_if met
 # the slew limit at SS (0.311 ns) and missed it at FF (0.327 ns).
 set setup 0
@@ -120,7 +128,7 @@ if {$::env(ECO_VT_SWAP) && $slew + $capacitance > 0 && $setup + $hold == 0} {
 }
 
 if {$setup + $hold + $slew + $capacitance + $clock_slew == 0} {
-  if {[llength $swapped]} {
+  if {[llength $swapped] || $leakage_swaps} {
     write_db $output.odb
     write_def $output.def
     file copy -force $::env(BUILD_DIR)/$::env(ECO_INPUT).spef $output.spef

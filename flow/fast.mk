@@ -23,6 +23,10 @@ export PLACE_SETUP_MARGIN = 20
 # Sign-off's clock slew limit is 60 ps at TT. Run R13's far leaf pins read 2 to 3 ps less at FF, so
 # pins over 55 ps at FF get a clock buffer beside them.
 export ECO_CLOCK_SLEW_PS = 55
+# Release 1.2 leaked 1.413 mW, almost all of the cells' share in LVT. Cells with over 60 ps of
+# setup slack at SS go to RVT (SLVT repair cells to LVT), which took R14's cell leakage at SS from
+# 418 to 130 uW with the worst setup unchanged.
+export ECO_LEAKAGE_SLACK_PS = 60
 
 # SIGN-OFF
 SIGNOFF_CONFIG = signoff/cmp_lane_fast.toml

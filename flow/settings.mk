@@ -102,6 +102,10 @@ export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_L
 # Register clock pins over this slew at FF get a clock buffer beside them. The base grade's pins
 # pass sign-off as built, so its bar stands above any slew and its routed database stays as it was.
 export ECO_CLOCK_SLEW_PS = 1000
+# Cells with more setup slack than ECO_LEAKAGE_SLACK_PS at SS take their higher-Vt twin, and any
+# path that falls under ECO_LEAKAGE_FLOOR_PS gets its cells back. 0 leaves every Vt as routed.
+export ECO_LEAKAGE_SLACK_PS = 0
+export ECO_LEAKAGE_FLOOR_PS = 20
 # A slew or capacitance miss alone is mended by an SLVT swap of its driver and of the buffers ahead
 # of it, up to ECO_VT_SWAP cells deep, which keeps the wires; 0 sends it to the repair round
 # instead (used to try the round's routing on a database that has no other miss).

@@ -89,7 +89,8 @@ foreach clock $related {
 # SKEW ON TIMED PATHS
 # For the worst setup and the worst hold path into every register and SRAM pin, the launch latency
 # less the capture latency at their clock pins. Clock gates are hung early on purpose, so their
-# enable checks are left out, as are ports and path delay bounds.
+# enable checks are left out, as are ports and path delay bounds. An SRAM's own gate is early by its
+# delay and the wire to the macro, and its enable is timed as a clock-gate check instead.
 proc clock_pin {pin} {
   foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
     if {[get_property $other lib_pin_name] in {CLK clk}} {
