@@ -2,9 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements alone. A
-second review of the plan followed with six more cases, and the change of
+second review of the plan followed with six more cases, the change of
 release 1.1 (CTRL.raw_only as a metal-only ECO on spare cells) had a review
-of its own. Each row below is a fault that was shown on a
+of its own, and so did the SRAM clock gating of release 1.3. Each row below is a fault that was shown on a
 concrete case, with the fix taken into the specification and the test or run
 that covers it. Bench runs are named by their plusargs (``test=...``).
 
@@ -128,4 +128,67 @@ S16   The core copy of raw_only was assigned a    low       Not fixed: placing n
       16 um away stayed free.                               one net carries chose the same  database
                                                             spare. Its crossing and paths
                                                             meet their bounds there.
+====  ==========================================  ========  ==============================  ==================================
+
+Release 1.3 review
+------------------
+
+The SRAM clock gating of the fast grade (plan, Power of the fast grade) was
+reviewed twice, each time against the requirements and the plan by a
+reviewer with no part in it, on the gated RTL, the clock-tree script, the
+gated placement and run R14's database. Cases that came out right are not
+listed: every enable meets the gate's setup with 277 to 363 ps to spare at
+SS on the gated tree, no scan register lies behind an SRAM gate, no gate's
+ENA or SE is held at 1 in either mode, the gate's enable has at least 55 ps
+more hold margin than the macro's ce_in, the sampler macros keep meta_clk's
+edges behind the second gate, clock domains are traced through the gate,
+and the base grade's macros are never taken for gated ones.
+
+====  ==========================================  ========  ==============================  ==================================
+id    failing case                                severity  fix                             covered by
+====  ==========================================  ========  ==============================  ==================================
+S17   The plan said every ce is low in reset,     low       The specification says so. The  bench test=meta_reset and
+      but the sampler holds its tables' ce high             macros get those edges as       test=ring_reset_por on the fast
+      through their initialization after                    without the gate.               RTL, check-xprop-fast
+      por_rst_n.
+S18   The plan said release 1.1's bench would     low       The specification names the     code reading of every reader of
+      show a use of rd_out after a cycle                    readers: the encode row and     rdata (enc_lane, dec_lane,
+      without ce. The bench is two-state, and               decode base registers load      enc_pack, host_if, dict_install,
+      the encode row and decode base registers              stale data only into stages     sampler); fast grade bench, 12 runs
+      do load stale data after such a cycle.                whose valid is low.
+S19   The gate's delay was given as 25 ps. An     low       SRAM gates are ICGx8DC, 30 to   clock-tree log and clock report of
+      ICGx4 takes 51 to 60 ps at SS into the                36 ps.                          run R16
+      macro's 25 fF clock pin, with 71 to 73 ps
+      of slew.
+S20   No step bounds the slew at an SRAM gate's   low       Not changed. The slews are      macro clock pin slews read in run
+      clock pin or at the macro's clock pin,                read on the routed database     R16 (record "Fast grade power")
+      and sign-off's clock slew check covers                and given in the record.
+      register pins only.
+S21   The gate's delay takes hold margin at the   medium    The larger gate takes 17 to     hold at FF in both modes in run
+      macro inputs at FF: in run R14, 37 input              20 ps less; hold repair adds    R16's sign-off
+      pins had under 20 ps of hold.                         the rest (2,648 hold buffers
+                                                            against R14's 2,982).
+S22   Leakage was already at release 1.2's        medium    Leakage recovery by Vt swap in  leakage in run R16's sign-off
+      1.413 mW, and the ten SLVT gates add                  the ECO stage's last session,
+      about 0.5 uW.                                         where setup slack allows.
+S23   The gates' power was given as 0.03 mW,      low       The specification gives about   power by instance in run R16
+      which their clock pins alone take.                    0.1 mW.
+S24   The clock report leaves out every path      low       The reason is written in the    make grade-slack on run R16
+      into a clock gate, with a reason that does            script; the enables are a path
+      not fit the SRAM gates.                               class of their own.
+S25   The clock-tree script's test for an SRAM's  low       The script reports the gates it clock-tree logs: 10 of 10 in run
+      own gate failed silently, and its SRAM                finds. The last move is left    R16, 0 of 10 in the base (run R15)
+      loop stops without measuring its last                 as it is, so that the base's
+      move.                                                 tree stays release 1.1's.
+S26   Speed grades still said no RTL change was   low       Reworded; coverage and mutants  signoff run --only coverage,mutants
+      needed, and coverage and mutants had not              run on the fast grade's RTL.    on signoff/cmp_lane_fast.toml
+      run on the fast grade's RTL.
+S27   The integration notes said test_mode        low       The notes say that the SRAM     integration notes, Fast speed grade
+      opens every clock gate, and gave release              gates follow ce in every mode,
+      1.2's power and IR drop.                              with release 1.3's figures.
+S28   CI ran the four-state check on the base     low       CI part check-xprop-fast.       CI
+      RTL only.
+S29   The sign-off crossing entry names the       low       Entry set to ring_out[5] for    crossings in run R16's sign-off
+      register that ends the ring_clk chain,                release 1.3's placement. A new
+      which follows the placement.                          placement may move it again.
 ====  ==========================================  ========  ==============================  ==================================

@@ -271,6 +271,27 @@ cycles away from edge 6 of the encode pipeline passes as long as it does not
 split a line. After a ring reset the bench allows the 1 us of a write for the
 first handshake round to bring CTRL's reset value.
 
+Fast grade
+----------
+
+The fast grade's RTL is release 1.1's with the SRAM wrappers of fast/rtl,
+which gate each macro's clock by its chip enable. ``signoff run
+signoff/cmp_lane_fast.toml --only lock,design,bench,coverage,mutants`` on
+the RTL of commit d8984bf, before its first layout run, gave
+(runs/fast/function_gated_rtl.txt):
+
+- all twelve bench runs passing, with the same throughput, latency and
+  install figures as release 1.1's ECO bench;
+- lines 99.9% (1,048 of 1,049) and branches 99.3% (457 of 460);
+- mutants over all modules 28 of 30 caught, in control logic 19 of 20.
+
+The survivors are ``dict_install.sv:250``, ``enc_lane.sv:117`` and
+``sampler.sv:135`` from the list above. The draw put no mutant in the
+wrappers. The bench is two-state, so the macro model's unknown output after
+a cycle without ce, which the gate turns into a held value, is not seen by
+either grade's bench (design review, S18). CI runs the four-state check on
+the fast grade's RTL too (``make check-xprop-fast``).
+
 Own checks
 ----------
 
