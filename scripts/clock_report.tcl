@@ -81,6 +81,45 @@ foreach clock $related {
   puts [format "%-10s %8d %6d %8.1f %8.1f %8.1f  latest %s" $clock $registers $srams $low $mean $high $latest]
   dict set latency $clock [list $low $mean $high]
 }
+
+# GATED BRANCHES
+# Each clock gate below the dividing gates with the register and SRAM clock pins behind it, through
+# buffers only, their latency and their worst slew at this corner. A branch is already counted in
+# its domain's figures above.
+proc branch_sinks {net} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[get_property $pin lib_pin_name] in {CLK clk} && ![string match ICG* $master]} {
+      lappend found $pin
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      lappend found {*}[branch_sinks [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]]
+    }
+  }
+  return $found
+}
+puts ""
+puts [format "%-48s %-9s %6s %8s %8s %9s" "clock gate" clock sinks min_ps max_ps slew_ps]
+set rows {}
+foreach gate [get_cells -quiet -filter "ref_name=~ICG*" *] {
+  set name [get_full_name $gate]
+  if {$name in {u_clk_rst.u_mc_gate.u_icg u_clk_rst.u_meta_gate.u_icg}} {
+    continue
+  }
+  set output [get_pins -of_objects $gate -filter "direction==output"]
+  set pins [branch_sinks [get_nets -of_objects $output]]
+  if {![llength $pins]} {
+    lappend rows [format "%-48s no clock pin behind the gate" $name]
+    continue
+  }
+  set clock [lindex [lmap item [get_property [lindex $pins 0] clocks] {get_name $item}] end]
+  set times [lsort -real [lmap pin $pins {expr {[get_property $pin arrival_max_rise] - $root_late}}]]
+  set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+  lappend rows [format "%-48s %-9s %6d %8.1f %8.1f %9.1f" $name $clock [llength $pins] [lindex $times 0] [lindex $times end] $slew]
+}
+puts [join [lsort $rows] \n]
+
 puts ""
 foreach clock $related {
   judge "insertion $clock (max)" [lindex [dict get $latency $clock] 2] [dict get $insertion_limit $clock]
