@@ -47,16 +47,16 @@ cmp_lane_fast,bench_raw_only_enc_latency_cycles,13
 cmp_lane_fast,bench_raw_only_wr_cycles_per_line,4
 cmp_lane_fast,bench_rd_cycles_per_line,4
 cmp_lane_fast,bench_wr_cycles_per_line,4
-cmp_lane_fast,cell_area_um2,11075.2
+cmp_lane_fast,cell_area_um2,11062.2
 cmp_lane_fast,core_area_um2,46096
 cmp_lane_fast,die_area_um2,48008.7
 cmp_lane_fast,excepted_endpoints,248
 cmp_lane_fast,exceptions,20
-cmp_lane_fast,hold_slack_ns,0.007375
+cmp_lane_fast,hold_slack_ns,0.008553
 cmp_lane_fast,max_delays_ns,16.3
 cmp_lane_fast,period_ns,0.9
-cmp_lane_fast,power_mw,100.069
-cmp_lane_fast,setup_slack_ns,0.014587
-cmp_lane_fast,synth_cells,65003
-cmp_lane_fast,timed_endpoints,58010
-cmp_lane_fast,wire_length_um,552914
+cmp_lane_fast,power_mw,83.5239
+cmp_lane_fast,setup_slack_ns,0.009686
+cmp_lane_fast,synth_cells,65023
+cmp_lane_fast,timed_endpoints,58030
+cmp_lane_fast,wire_length_um,555497
