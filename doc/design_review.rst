@@ -157,29 +157,30 @@ S18   The plan said release 1.1's bench would     low       The specification na
       the encode row and decode base registers              stale data only into stages     sampler); fast grade bench, 12 runs
       do load stale data after such a cycle.                whose valid is low.
 S19   The gate's delay was given as 25 ps. An     low       SRAM gates are ICGx8DC, 30 to   clock-tree log and clock report of
-      ICGx4 takes 51 to 60 ps at SS into the                36 ps.                          run R16
+      ICGx4 takes 51 to 60 ps at SS into the                36 ps.                          run R17
       macro's 25 fF clock pin, with 71 to 73 ps
       of slew.
 S20   No step bounds the slew at an SRAM gate's   low       Not changed. The slews are      macro clock pin slews read in run
-      clock pin or at the macro's clock pin,                read on the routed database     R16 (record "Fast grade power")
+      clock pin or at the macro's clock pin,                read on the routed database     R17 (record "Fast grade power")
       and sign-off's clock slew check covers                and given in the record.
       register pins only.
 S21   The gate's delay takes hold margin at the   medium    The larger gate takes 17 to     hold at FF in both modes in run
-      macro inputs at FF: in run R14, 37 input              20 ps less; hold repair adds    R16's sign-off
+      macro inputs at FF: in run R14, 37 input              20 ps less; hold repair adds    R17's sign-off
       pins had under 20 ps of hold.                         the rest (2,648 hold buffers
                                                             against R14's 2,982).
-S22   Leakage was already at release 1.2's        medium    Leakage recovery by Vt swap in  leakage in run R16's sign-off
+S22   Leakage was already at release 1.2's        medium    Leakage recovery by Vt swap in  leakage in run R17's sign-off
       1.413 mW, and the ten SLVT gates add                  the ECO stage's last session,
       about 0.5 uW.                                         where setup slack allows.
-S23   The gates' power was given as 0.03 mW,      low       The specification gives about   power by instance in run R16
+S23   The gates' power was given as 0.03 mW,      low       The specification gives about   power by instance in run R17
       which their clock pins alone take.                    0.1 mW.
-S24   The clock report leaves out every path      low       The reason is written in the    make grade-slack on run R16
+S24   The clock report leaves out every path      low       The reason is written in the    make grade-slack on run R17
       into a clock gate, with a reason that does            script; the enables are a path
       not fit the SRAM gates.                               class of their own.
-S25   The clock-tree script's test for an SRAM's  low       The script reports the gates it clock-tree logs: 10 of 10 in run
-      own gate failed silently, and its SRAM                finds. The last move is left    R16, 0 of 10 in the base (run R15)
-      loop stops without measuring its last                 as it is, so that the base's
-      move.                                                 tree stays release 1.1's.
+S25   The clock-tree script's test for an SRAM's  low       The script reports the gates    clock-tree logs: 10 of 10 in run
+      own gate failed silently, and its SRAM                it finds. The last move is      R17, 0 of 10 in the base (run R15)
+      loop stops without measuring its last                 left as it is, so that the
+      move.                                                 base's tree stays release
+                                                            1.1's.
 S26   Speed grades still said no RTL change was   low       Reworded; coverage and mutants  signoff run --only coverage,mutants
       needed, and coverage and mutants had not              run on the fast grade's RTL.    on signoff/cmp_lane_fast.toml
       run on the fast grade's RTL.
@@ -188,7 +189,7 @@ S27   The integration notes said test_mode        low       The notes say that t
       1.2's power and IR drop.                              with release 1.3's figures.
 S28   CI ran the four-state check on the base     low       CI part check-xprop-fast.       CI
       RTL only.
-S29   The sign-off crossing entry names the       low       Entry set to ring_out[5] for    crossings in run R16's sign-off
+S29   The sign-off crossing entry names the       low       Entry set to ring_out[5] for    crossings in run R17's sign-off
       register that ends the ring_clk chain,                release 1.3's placement. A new
       which follows the placement.                          placement may move it again.
 ====  ==========================================  ========  ==============================  ==================================

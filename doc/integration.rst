@@ -387,14 +387,14 @@ ring_clk registers (runs/r11/eco_patch.txt).
 Fast speed grade
 ----------------
 
-Release 1.2 adds a fast grade of the block, core_clk at 900 ps (1.11 GHz),
-with release 1.1's function. Its LEF has the same outline and the same
-1,024 pins, each on the same layer and rectangle and in the same order, as
-release 1.1's ECO database (``make GRADE=fast lef-pins`` on run R14's
-hand-off LEF against run R11's, rebuilt), so either grade drops into the
-same place. The views come from run R14's database into
-``build/fast/handoff/`` (``make GRADE=fast handoff``), with the grade's own
-SDC per mode.
+Release 1.2 added a fast grade of the block, core_clk at 900 ps (1.11 GHz),
+with release 1.1's function, and release 1.3 replaces it with a grade of
+lower power. Its LEF has the same outline and the same 1,024 pins, each on
+the same layer and rectangle and in the same order, as release 1.1's ECO
+database (``make GRADE=fast lef-pins`` on run R17's hand-off LEF against run
+R11's, rebuilt), so either grade drops into the same place. The views come
+from run R17's database into ``build/fast/handoff/`` (``make GRADE=fast
+handoff``), with the grade's own SDC per mode.
 
 ==========================================  ========  =========  =========
 interface                                   clock     outside    left to
@@ -410,28 +410,39 @@ phase_mc, phase_meta                        core_clk  360 ps     540 ps
 
 mc_clk and meta_clk are divided on the block as in the base grade (1.8 and
 3.6 ns), and ring_clk and scan_clk stay at 10 ns. Setup uncertainty is 27,
-54 and 108 ps, hold uncertainty 8 ps. In run R14's sign-off run the mean
-clock arrival at the port registers at SS was 265.7 ps for core_clk,
-274.4 ps for mc_clk and 265.7 ps for meta_clk, and the latest register clock
-pins were at 295.7 ps (core_clk), 270.4 ps (mc_clk) and 306.3 ps (meta_clk)
+54 and 108 ps, hold uncertainty 8 ps. In run R17's sign-off run the mean
+clock arrival at the port registers at SS was 276.0 ps for core_clk,
+277.0 ps for mc_clk and 271.4 ps for meta_clk, and the latest register clock
+pins were at 293.9 ps (core_clk), 271.9 ps (mc_clk) and 275.1 ps (meta_clk)
 in the clock report.
 
-Run R14's sign-off figures at TT on test=workload: 100.1 mW, 64.6 mW of it
-in the SRAMs (release 1.1: 90.4 mW), leakage 1.41 mW. The static IR drop is
-higher than the base grade's, since the macros' power follows the clock:
+Each SRAM's clock is gated by its chip enable inside its wrapper, so a
+macro is clocked only in cycles with ce high. These ten gates are not opened
+by test_mode or scan_en: in every mode a macro sees an edge only when its ce
+is high. No scan register lies behind them, and the ports and their timing
+do not change. Run R17's sign-off figures at TT on test=workload: 83.5 mW
+(release 1.1: 90.4 mW at 1,000 ps; release 1.2: 100.1 mW), 48.6 mW of it in
+the SRAMs, 37.8 mW of which is the specification's fixed macro power,
+leakage 1.377 mW. Power that follows the workload now follows the SRAMs'
+ce duty too, so a lane that reads and writes more often draws more than
+these figures. The static IR drop:
 
 ====  =========  ========  ================================
 rail  drop       limit     left to the levels above
 ====  =========  ========  ================================
-VDD   1.82%      2%        0.18%
-VSS   1.35%      2%        0.65%
+VDD   1.42%      2%        0.58%
+VSS   1.82%      2%        0.18%
 ====  =========  ========  ================================
 
 The chip grid above the fast grade's M8 and M9 pins may therefore drop only
-0.18% on VDD, against 0.88% for release 1.0's figures. Hold is +7.4 ps at
-worst in sign-off (FF, shift mode). The hand-off SDC and Liberty read back
-+4.5 ps there, so a top that times the views sees less margin in shift mode
-than sign-off does.
+0.18% on VSS. Hold is +8.6 ps at worst in sign-off (FF, both modes), and
+the hand-off SDC and Liberty read back the same +8.6 ps. The hand-off SDC
+of each mode serves both corners, so each port's delays are referenced to
+one register clock pin per clock, the register nearest the domain's mean
+clock arrival at SS and at FF at once. Sign-off picks that register for
+each corner, so a port path in the views can differ from sign-off by that
+register's distance from the mean at a corner. On run R14's database this
+was at most 0.6 ps on any endpoint.
 
 Estimates and open items
 ------------------------

@@ -730,14 +730,14 @@ SRAM models draw 1.345 pJ at each clock edge whatever the chip enable, and
 that is all of their Liberty power. The macros are clocked every cycle, while
 the workload holds ce high far less often:
 
-=========================  ========  ==========  ========  ===========
-SRAM                       clock     ce high     Liberty   saving
-=========================  ========  ==========  ========  ===========
-decode banks (4)           core_clk  7.8 to 8.3%  2.99 mW   2.75 mW each
-encode copies (4)          core_clk  65.9%       2.99 mW   1.02 mW each
-sampler values             meta_clk  39.9%       0.75 mW   0.45 mW
-sampler counts             meta_clk  33.2%       0.75 mW   0.50 mW
-=========================  ========  ==========  ========  ===========
+=========================  ========  ============  ========  ============
+SRAM                       clock     ce high       Liberty   saving
+=========================  ========  ============  ========  ============
+decode banks (4)           core_clk  7.8 to 8.3%   2.99 mW   2.75 mW each
+encode copies (4)          core_clk  65.9%         2.99 mW   1.02 mW each
+sampler values             meta_clk  39.9%         0.75 mW   0.45 mW
+sampler counts             meta_clk  33.2%         0.75 mW   0.50 mW
+=========================  ========  ============  ========  ============
 
 Each SRAM wrapper therefore gates the macro's clock by its chip enable. An
 ICG passes the edge of a cycle in which ce is high, so the macro sees exactly
@@ -814,7 +814,8 @@ below the dividing gates, each to be balanced within the 80 ps skew limit,
 and a test enable on scan_en for every gate, which the shift-mode timing
 must then see. The SRAM gates alone reach the target with margin, so the
 register banks stay ungated in this grade, and their gating is the next
-step if the lane's power budget falls further.
+step if the lane's power budget falls further. Run R17, release 1.3,
+measured 83.5 mW with 1.377 mW of leakage (runs, Fast grade power).
 
 The enable duties were measured on a generic netlist of the fast grade's
 RTL with one gate per enable, simulated on the workload. The RTL's own

@@ -21,12 +21,84 @@ don't show their unit take the unit of their neighbours on small nets, so
 the borders are approximate. runs/layout.png shows the same layout with its
 metal.
 
-Status: release 1.2 adds a fast speed grade, core_clk at 900 ps (1.11
-GHz) with release 1.1's function, outline and pins. Run R14's full sign-off
-run on signoff/cmp_lane_fast.toml ended in SIGNOFF PASS (28 checks),
-and ``--release`` on it in SIGNOFF PASS (29 checks, record included;
-runs/fast/r14_release.txt).
-Release 1.1 stays as released: run R11's base and ECO at SIGNOFF PASS.
+Status: release 1.3 is the fast speed grade, core_clk at 900 ps (1.11
+GHz) with release 1.1's function, outline and pins, at 83.5 mW at TT on the
+workload against the base grade's 90.4 mW. Run R17, ``make signoff-fast`` on
+a fresh clone of 01d15f8, ended in SIGNOFF PASS on
+signoff/cmp_lane_fast.toml (27 checks), with the own checks and the
+hand-off views, and ``--release`` on it in SIGNOFF PASS (28 checks, record
+included; runs/fast/r17_release.txt). Release 1.1 stays as released: run
+R15, ``make signoff`` on a fresh clone, gave run R11's databases again, both
+at SIGNOFF PASS.
+
+## Release 1.3: fast grade power recovery
+
+Release 1.3 is the design of commit 01d15f8, signed off by run R17; later
+commits add only its records, documents, reports and CI parts. It replaces
+release 1.2 as the fast grade, with the same function, limits
+(signoff/cmp_lane_fast.limits.toml), outline, pins, spare cells and scan
+chains. The specification's section Power of the fast grade gives the plan,
+doc/design_review.rst its review (rows S17 to S29) and the record "Fast
+grade power" under runs/ the runs.
+
+Changed since release 1.2:
+
+- Each SRAM wrapper of the fast grade gates the macro's clock by its chip
+  enable (fast/rtl, with fast/rtl.patch against rtl/, held to each other by
+  ``make check-fast-patch``). The macro models draw their clock energy at
+  every edge, and the workload holds ce high in 8% of cycles in the decode
+  banks and 66% in the encode copies, so the gates saved 16.0 mW. The clock
+  tree stage hangs each SRAM gate, an ICGx8DC, where the macro's clock pin
+  was hung.
+- The ECO stage's last session in the fast grade swaps every combinational
+  cell off the clock network with over 60 ps of setup slack at SS to its
+  higher-Vt twin (flow/eco_leakage.tcl), and takes back the swaps on paths
+  that then fall under 20 ps: cell leakage at TT fell from 115.2 to
+  85.9 uW.
+- The hand-off SDC chooses each port's reference register with both corners
+  loaded. Release 1.2's views read back +4.5 ps of shift-mode hold at FF
+  where sign-off gave +7.4 ps; release 1.3's read back +8.6 ps, as sign-off
+  gives.
+- New own reports: scripts/power_tables.py (power by class and unit, and
+  the gating estimates) with scripts/enable_duty.py (enable duty on the
+  workload), and a table of gated branches in the clock report.
+- CI runs the three designs' function checks side by side, the fast
+  grade's bench and coverage and its four-state check included.
+
+| figure at TT on test=workload | release 1.1 (R15 = R11) | release 1.2 (R14) | release 1.3 (R17) |
+|---|---|---|---|
+| core_clk period | 1,000 ps | 900 ps | 900 ps |
+| power | 90.4 mW | 100.1 mW | 83.5 mW |
+| SRAMs, fixed by the specification / Liberty | 34.0 / 23.0 mW | 37.8 / 25.5 mW | 37.8 / 9.5 mW |
+| registers, clock network, combinational | 14.9, 10.6, 6.5 mW | 16.4, 11.8, 7.1 mW | 16.4, 11.8, 6.6 mW |
+| leakage | 1.406 mW | 1.413 mW | 1.377 mW |
+
+Open in release 1.3:
+
+- The register banks are not gated. Their gating is estimated at 16.5 mW
+  more (runs/fast/power_r14.txt), with 74 gated trees to balance.
+- The static drop on VSS, 1.82%, leaves 0.18% of the 2% to the chip grid.
+- The sign-off crossing entry for the register that ends the ring_clk scan
+  chain follows the placement (ring_out[5] in R17, frame_write in R14).
+- The SRAMs' clock energy and the fixed macro power are model and
+  specification figures, so the power figures are estimates.
+- R17's intermediate databases (scan insertion to global route) in its
+  build folder were rebuilt by a mistaken later ``make`` from another
+  checkout; its final databases and sign-off runs are untouched (record
+  "Fast grade power").
+
+![fast grade layout by unit, run R17](runs/layout_fast_units.png)
+
+How to build each release:
+
+- Release 1.1: ``make signoff`` (base, sign-off, metal-only ECO, its
+  sign-off, own checks and views), as in runs R11 and R15.
+- Release 1.2: ``make signoff-fast`` on a checkout of commit 18e7c66.
+- Release 1.3: ``make signoff-fast`` builds the fast grade from an empty
+  build/fast to GDS, runs its full sign-off with ``--record``, the own checks
+  on its database and its hand-off views. ``make GRADE=fast TARGET`` runs any
+  flow stage or check on the grade (``place``, ``groute``, ``final``,
+  ``clock-report``, ``handoff``, ``unit-power``, ``grade-slack``).
 
 ## Release 1.2: fast speed grade
 
@@ -63,39 +135,12 @@ Changed since release 1.1:
 
 Run R14 is run R13's routed database (``make signoff-fast`` on a fresh
 clone of d63afff) taken through the ECO stage of 18e7c66 and signed off:
-setup +14.6 ps at SS, hold +7.4 ps at FF, clock slew 56.2 ps at TT after
-R13 failed it at 72.3 ps on three far spare registers. A fresh clone of the
-release commit (built to global route at 1d86b31, whose earlier stages are the
-same) rebuilt R14's database, with an equal DEF and SPEF (record "Fast
-speed grade"). The plan came from release 1.1's routed
-database timed at 900 ps: 1,854 failing endpoints, worst -79.7 ps, almost
-all behind the mc_clk phase flag and the decode delta adders
-(runs/fast/plan_r11.txt).
-
-Still open in release 1.2:
-
-- R14 is not one ``make signoff-fast`` from a fresh clone: its stages before
-  the ECO stage come from R13 at d63afff. A fresh clone of the release commit
-  rebuilt the same database but was not signed off.
-- The hand-off views read back hold +4.5 ps at FF in shift mode, while
-  sign-off gives +7.4 ps (runs/fast/r14_checks.txt).
-- Release 1.1's base was not rebuilt with the ECO stage of 18e7c66. Its
-  clock buffer step is off, and its delay cell step acts only where
-  repair_timing leaves an endpoint under the target, which no round of R11
-  did.
-- The VDD drop of 1.82% leaves 0.18% of the 2% to the chip grid.
-
-![fast grade layout by unit, run R14](runs/layout_fast_units.png)
-
-How to build either grade:
-
-- Release 1.1: ``make signoff`` (base, sign-off, metal-only ECO, its
-  sign-off, own checks and views), as in run R11.
-- Release 1.2: ``make signoff-fast`` builds the fast grade from an empty
-  build/fast to GDS, runs its full sign-off with ``--record``, the own checks
-  on its database and its hand-off views. ``make GRADE=fast TARGET`` runs any
-  flow stage or check on the grade (``place``, ``groute``, ``final``,
-  ``clock-report``, ``handoff``).
+setup +14.6 ps at SS, hold +7.4 ps at FF, 100.1 mW at TT (record "Fast
+speed grade"). Its open items are closed in release 1.3: it was assembled
+from two builds (R17 is one ``make signoff-fast``), its views read back
+hold +4.5 ps at FF in shift mode (fixed in the hand-off SDC), and release
+1.1 had not been rebuilt with the later ECO stage (run R15). Release 1.2's
+layout pictures and figures stay in git at its records commit, 595399b.
 
 ## Release 1.1
 
@@ -172,33 +217,34 @@ its database checked 249 of the die's 486 windows, with 0 markers
 
 ## Targets and results
 
-One column for each signed-off design: release 1.1's ECO from run R11 and
-the fast grade of release 1.2 from run R14. Sign-off figures come from each
+One column for each current release: release 1.1's ECO from run R11 and
+the fast grade of release 1.3 from run R17. Sign-off figures come from each
 design's full sign-off run, clock figures from `make clock-report` on its
 final database with the extracted SPEF, the SLVT share from the flow's final
-report. Where R11's ECO run did not keep a figure, the base's sign-off run
-of R11 gives it, marked (base). Release 1.0's figures are in the record
-"Closure run" and runs/r8/. The SRAMs' Liberty is typical only (with a 10%
-derate in the SDC), so paths through them are estimates.
+report or `make unit-power`. Where R11's ECO run did not keep a figure, the
+base's sign-off run of R11 gives it, marked (base). Release 1.0's figures
+are in the record "Closure run" and runs/r8/, release 1.2's in the record
+"Fast speed grade". The SRAMs' Liberty is typical only (with a 10% derate
+in the SDC), so paths through them and the power figures are estimates.
 
-| target | limit, base / fast | release 1.1 ECO, R11 | release 1.2 fast grade, R14 |
+| target | limit, base / fast | release 1.1 ECO, R11 | release 1.3 fast grade, R17 |
 |---|---|---|---|
 | core_clk period | 1,000 / 900 ps | 1,000 ps | 900 ps |
 | write, read throughput | 4 cycles a line | 4.000, 4.000 | 4.000, 4.000 |
 | encode, decode latency | 14, 10 cycles | 13, 8 | 13, 8 |
-| cells | 100,000 ceiling | 65,003 after synthesis, 82,044 in the flow's count | 65,003 after synthesis, 82,086 in the flow's count |
-| utilization | about 53% | 53.2% (11,075 um2 of cells) | 53.2% (11,075 um2 of cells) |
+| cells | 100,000 ceiling | 65,003 after synthesis, 82,044 in the flow's count | 65,023 after synthesis, 81,868 in the flow's count |
+| utilization | about 53% | 53.2% (11,075 um2 of cells) | 53.2% (11,062 um2 of cells) |
 | die area | 48,009 um2 | 48,009 um2 | 48,009 um2 |
-| setup, func mode | 0 ps | +12.9 SS; +156.6 TT, +235.9 FF (base) | +14.6 SS, +154.8 TT, +206.9 FF |
-| hold, both modes | 0 ps (own target +5) | +18.3 SS, +12.9 TT, +7.0 FF (base); +7.0 worst | +20.6 SS, +15.1 TT, +8.3 FF in func, +7.4 FF in shift; +7.4 worst |
-| setup, shift mode | 0 ps | +1130.7 SS (base) | +1226.7 SS |
-| insertion delay core_clk | 350 ps | 276.1 | 295.7 |
-| insertion delay mc_clk, meta_clk | 420 ps | 266.4, 278.6 | 270.4, 306.3 |
-| skew in and across core, mc, meta | 80 ps | 55.3 worst | 64.8 worst (core_clk to core_clk) |
-| SLVT share | 25% of cells | 1.0% | 1.3% (1,032 of 75,213 logic cells, 863 of them in the clock tree; no other unit over 8.2%) |
-| static IR drop | 2% a rail | 1.27% worst rail | VDD 1.82%, VSS 1.35% |
-| power at TT, test=workload | none | 90.4 mW, 1.41 mW of it leakage (base) | 100.1 mW, 1.41 mW of it leakage |
-| signal layers, wire | M1 to M7 | M2 to M7, 552,297 um | M2 to M7, 552,914 um |
+| setup, func mode | 0 ps | +12.9 SS; +156.6 TT, +235.9 FF (base) | +9.7 SS, +117.5 TT, +174.5 FF |
+| hold, both modes | 0 ps (own target +5) | +18.3 SS, +12.9 TT, +7.0 FF (base); +7.0 worst | +26.7 SS, +16.5 TT, +8.6 FF; +8.6 worst |
+| setup, shift mode | 0 ps | +1130.7 SS (base) | +1078.8 SS |
+| insertion delay core_clk | 350 ps | 276.1 | 293.9 |
+| insertion delay mc_clk, meta_clk | 420 ps | 266.4, 278.6 | 271.9, 275.1 |
+| skew in and across core, mc, meta | 80 ps | 55.3 worst | 64.1 worst (core_clk to core_clk) |
+| SLVT share | 25% of cells | 1.0% | 1.3% (995 of 74,985 cells, 874 of them in the clock tree) |
+| static IR drop | 2% a rail | 1.27% worst rail | VDD 1.42%, VSS 1.82% |
+| power at TT, test=workload | fast grade at most 90.4 mW | 90.4 mW, 1.41 mW of it leakage (base) | 83.5 mW, 1.377 mW of it leakage |
+| signal layers, wire | M1 to M7 | M2 to M7, 552,297 um | M2 to M7, 555,497 um |
 | routing, DRC, LVS | clean | clean (DRC in 98 windows) | clean (DRC in 98 windows) |
 | mutants | 85% of 30, 70% of 20 | 93.3% and 90.0% | 93.3% and 95.0% |
 | coverage | 90% lines and branches | 99.9% and 99.3% | 99.9% and 99.3% |
@@ -209,25 +255,25 @@ The tools are the machine's: Yosys (with read_slang), OpenROAD and OpenSTA,
 Verilator, Icarus Verilog, KLayout and Python 3 with pytest. Sign-off is the
 installed `signoff` command, which the project needs and does not contain.
 
-- `make ci` is the test command, as CI runs it. It runs the reference
-  model's tests, `signoff run signoff/cmp_lane.toml --only
-  lock,design,bench,coverage,mutants`, then `signoff run
-  signoff/cmp_lane_eco.toml --only lock,design,bench,coverage` after a check
-  that eco/rtl.patch and eco/tb.patch give the files in eco/, the divider and
-  four-state simulations with their bad inputs, the flow through placement
-  with the floorplan check and its bad input, and `signoff run --early` on
+- `make ci` is the test command, as CI runs it. It runs side by side the
+  reference model's tests; `signoff run signoff/cmp_lane.toml --only
+  lock,design,bench,coverage,mutants`; `signoff run` with `--only
+  lock,design,bench,coverage` on signoff/cmp_lane_eco.toml, after a check
+  that eco/rtl.patch and eco/tb.patch give the files in eco/, and on
+  signoff/cmp_lane_fast.toml; the check that fast/rtl.patch gives the files
+  in fast/rtl; the divider and four-state simulations with their bad inputs,
+  the four-state one on the fast grade's RTL too; the flow through placement
+  with the floorplan check and its bad input; and `signoff run --early` on
   the placed database of each grade (the fast grade's flow runs through
-  placement in build/fast). The parts run side by side (`CI_JOBS`,
-  `SIGNOFF_CI_CORES`). `.ci/run` on a clean clone of 595399b, with an empty
-  HOME, THREADS=4 and SIGNOFF_CI_CORES=4, took 21 min 11 s on 15 otherwise
-  idle cores, against the 20 aimed at (19 min 18 s at d63afff, with flow runs
-  beside it).
+  placement in build/fast). `CI_JOBS`, `SIGNOFF_CI_CORES` and
+  `SIGNOFF_CI_SIDE_CORES` set the parallelism. @CI_TIME@
 - `make signoff` builds the base from an empty build folder to GDS and runs
   its full sign-off run, then the metal-only ECO on the base's database
   (`make eco-final`) and its full sign-off run with `--record`, the
   project's own checks on the ECO and the hand-off views of the ECO database.
   It fails if any part fails. In run R11 it took 4 h 49 min on 8 threads,
-  with other runs beside it.
+  with other runs beside it, and in run R15 2 h 27 min. `make signoff-fast`
+  does the same for the fast grade (1 h 53 min in run R17, on 6 threads).
 - `make eco-final` derives, places and routes the ECO on `build/flow`'s
   final database into `build/eco` and reports the slack of every pin it
   connects against the base's (`build/eco/reports/eco_slack.rpt`).
@@ -258,7 +304,10 @@ with the specification's limits (`signoff lock`). A functional change after
 the freeze is made as a metal-only ECO: full copies of the changed files in
 eco/rtl and eco/tb, their patches against rtl/ and tb/, which make applies
 to copies and compares, and the ECO's own design file and sign-off
-configuration.
+configuration. The fast grade's SRAM wrappers of release 1.3, which gate the
+macros' clocks for power, are full copies in fast/rtl with their patch
+against rtl/, which `make check-fast-patch` holds to each other; rtl/ is
+unchanged.
 
 ## Contents
 
@@ -267,12 +316,12 @@ configuration.
 | doc/ | the specification with its floorplan and clocking, the interface, the integration notes, the design review and the verification summary |
 | rtl/ | SystemVerilog, one module per file; rtl/models holds the macro models |
 | eco/ | the metal-only ECO of release 1.1: changed RTL and bench as full copies and patches, its design file |
-| fast/ | the fast speed grade's design file (release 1.1's files, core_clk at 900 ps) |
+| fast/ | the fast speed grade's design file (release 1.1's files, core_clk at 900 ps), its gated SRAM wrappers (fast/rtl) and their patch against rtl/ |
 | tb/ | the self-checking top-level bench |
 | model/ | the reference model |
 | tests/ | model tests, generated cases, own simulation and scan checks |
 | constraints/ | SDC for the func and shift modes, and constraints/fast, which reads them at the fast grade's period |
 | flow/ | Yosys and OpenROAD scripts, one per stage, the hand-off views, their settings and the fast grade's settings (flow/fast.mk) |
-| scripts/ | own checks on the layout and the clock trees, and the hand-off read-back |
+| scripts/ | own checks on the layout and the clock trees, the hand-off read-back, and the power and slack tables |
 | signoff/ | sign-off configuration, the locked limits and the open items |
 | runs/ | the run table, a record of each run that decided something, layout pictures and report excerpts |
