@@ -185,10 +185,10 @@ change, and the base's and the ECO's final DEF and SPEF equal those of the
 rebuild at 1f5099b apart from the date line (R11's own files were not kept;
 that rebuild's summaries equal R11's). Later commits change the base's clock
 tree script and ECO stage only behind settings that the base leaves off: the
-clock tree stage at HEAD, run from scan insertion on R15's synthesis, gave
+clock tree stage of d8984bf (later commits change only a comment in it), run from scan insertion on R15's synthesis, gave
 a 5_1_cts.odb equal byte for byte to R15's and reported no SRAM gate. The
 ECO stage's leakage step is off in the base (ECO_LEAKAGE_SLACK_PS = 0),
-and its other changes are not reached then; it was not rerun at HEAD.
+and its other changes are not reached then; it was not rerun after R15 (runs/r15/summary.txt).
 
 Not run or open
 ---------------

@@ -63,7 +63,8 @@ Changed since release 1.2:
   the gating estimates) with scripts/enable_duty.py (enable duty on the
   workload), and a table of gated branches in the clock report.
 - CI runs the three designs' function checks side by side, the fast
-  grade's bench and coverage and its four-state check included.
+  grade's bench and coverage and its four-state check included, in 8 min
+  30 s where release 1.2's took 21 min 11 s.
 
 | figure at TT on test=workload | release 1.1 (R15 = R11) | release 1.2 (R14) | release 1.3 (R17) |
 |---|---|---|---|
@@ -266,7 +267,10 @@ installed `signoff` command, which the project needs and does not contain.
   with the floorplan check and its bad input; and `signoff run --early` on
   the placed database of each grade (the fast grade's flow runs through
   placement in build/fast). `CI_JOBS`, `SIGNOFF_CI_CORES` and
-  `SIGNOFF_CI_SIDE_CORES` set the parallelism. @CI_TIME@
+  `SIGNOFF_CI_SIDE_CORES` set the parallelism. `.ci/run` on a clean clone
+  of a38531d, with an empty HOME, took 8 min 30 s on 15 otherwise idle
+  cores, against the 20 aimed at (release 1.2's arrangement, with the ECO's
+  function checks after the base's, took 21 min 11 s).
 - `make signoff` builds the base from an empty build folder to GDS and runs
   its full sign-off run, then the metal-only ECO on the base's database
   (`make eco-final`) and its full sign-off run with `--record`, the
