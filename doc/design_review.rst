@@ -133,9 +133,9 @@ S16   The core copy of raw_only was assigned a    low       Not fixed: placing n
 Release 1.3 review
 ------------------
 
-The SRAM clock gating of the fast grade (plan, Power of the fast grade) was
-reviewed twice, each time against the requirements and the plan by a
-reviewer with no part in it, on the gated RTL, the clock-tree script, the
+The SRAM clock gating of the fast grade (plan, Power of the fast grade) had
+two reviews, each apart from the plan's making and given only the
+requirements and the plan, on the gated RTL, the clock-tree script, the
 gated placement and run R14's database. Cases that came out right are not
 listed: every enable meets the gate's setup with 277 to 363 ps to spare at
 SS on the gated tree, no scan register lies behind an SRAM gate, no gate's
