@@ -70,9 +70,8 @@ run_openroad = @mkdir -p $(B)/logs $(B)/reports && echo "openroad flow/$(1).tcl"
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth scan floorplan tapcell pdn gplace place image final-image ci-flow check-floorplan \
-        scan-chains cts route final clock-report clock-report-bad eco eco-patch eco-final signoff \
-        check-floorplan-bad signoff-early clean-flow ci model-tests signoff-function signoff-function-eco \
-        signoff-function-fast
+        scan-chains cts route final clock-report clock-report-bad eco signoff \
+        check-floorplan-bad signoff-early clean-flow ci model-tests signoff-function signoff-function-fast
 
 all: place
 
@@ -297,91 +296,6 @@ final: $(B)/7_final.gds $(B)/reports/7_final_ss_summary.rpt $(B)/reports/7_final
 
 eco: $(B)/7_final.odb
 
-# METAL-ONLY ECO
-# The ECO's RTL is the base's with eco/rtl.patch applied to a copy; the copy must equal the full
-# files kept in eco/rtl. The patch is derived from the resynthesized netlist against the base's
-# routed database, mapped onto the spare cell types, placed on spare cells and routed.
-E := $(or $(ECO_BUILD_DIR),build/eco)
-ECO_CHANGED = $(notdir $(wildcard eco/rtl/*.sv))
-BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ECO_RTL_FILES = $(patsubst rtl/%,$(E)/rtl/%,$(BASE_RTL_FILES))
-ECO_LIBS = $(CELL_LIBS) $(MACRO_LIBS)
-dump_netlist = DUMP_INPUT=$(1) DUMP_OUTPUT=$(2) $(OPENROAD_PYTHON) flow/eco_dump.py > $(E)/logs/$(notdir $(2)).log 2>&1 || \
-               { tail -20 $(E)/logs/$(notdir $(2)).log; exit 1; }
-
-$(E)/rtl.inputs: FORCE
-	$(call inputs,eco/rtl.patch eco/tb.patch $(addprefix eco/rtl/,$(ECO_CHANGED)) eco/tb/cmp_lane_tb.sv $(BASE_RTL_FILES) tb/cmp_lane_tb.sv,)
-
-# The bench's patch is held to the ECO bench the same way.
-$(E)/rtl.stamp: $(E)/rtl.inputs
-	rm -rf $(E)/rtl $(E)/tb && mkdir -p $(E) && cp -r rtl $(E)/rtl && cp -r tb $(E)/tb
-	patch -s -d $(E) -p1 < eco/rtl.patch
-	patch -s -d $(E) -p1 < eco/tb.patch
-	@for file in $(addprefix rtl/,$(ECO_CHANGED)) tb/cmp_lane_tb.sv; do \
-	   cmp -s $(E)/$$file eco/$$file || { echo "eco/$$file differs from $$file with its patch"; exit 1; }; \
-	 done
-	touch $@
-
-$(E)/1_synth.inputs: $(E)/rtl.stamp FORCE
-	$(call inputs,$(ECO_RTL_FILES) flow/synth.tcl,$(SYNTH_VARS))
-
-$(E)/1_synth.v: $(E)/1_synth.inputs | $(SYNTH_CELL_LIBS)
-	@mkdir -p $(E)/logs $(E)/reports
-	BUILD_DIR=$(E) RTL_FILES="$(ECO_RTL_FILES)" yosys -q -c flow/synth.tcl -l $(E)/logs/1_synth.log
-
-$(E)/eco_patch.inputs: $(B)/7_final.odb $(E)/1_synth.v FORCE
-	$(call inputs,$(filter-out FORCE,$^) flow/eco_dump.py flow/eco_patch.py flow/eco_map.tcl,SPARE_GATES PRIMARY_VT_TAG ECO_PREFIX)
-
-$(E)/eco_patch.v: $(E)/eco_patch.inputs | $(CELL_LIBS)
-	@mkdir -p $(E)/logs $(E)/reports
-	$(call dump_netlist,$(B)/7_final.odb,$(E)/base.json)
-	$(call dump_netlist,$(E)/1_synth.v,$(E)/new.json)
-	python3 flow/eco_patch.py derive --liberty $(ECO_LIBS) --base $(E)/base.json --new $(E)/new.json --patch $@ \
-	  | tee $(E)/reports/eco_patch.rpt
-
-# The mapping library holds the spare gate types only; the tie cells stay out of it. Each ECO names
-# its new nets with a prefix of its own.
-ECO_PREFIX = eco1
-ECO_MAP_CELLS = $(addsuffix _ASAP7_75t_$(PRIMARY_VT_TAG),$(filter-out TIE%,$(SPARE_GATES)))
-
-$(E)/eco_edits.json: $(E)/eco_patch.v
-	python3 flow/eco_patch.py library --liberty $(CELL_LIBS) --cells $(sort $(ECO_MAP_CELLS)) --patch $(E)/spare_cells.lib
-	ECO_PATCH=$< ECO_LIBERTY=$(E)/spare_cells.lib ECO_MAPPED=$(E)/eco_mapped.v yosys -q -c flow/eco_map.tcl -l $(E)/logs/eco_map.log
-	python3 flow/eco_patch.py assign --liberty $(ECO_LIBS) --base $(E)/base.json --patch $< --mapped $(E)/eco_mapped.v \
-	  --edits $@ --prefix $(ECO_PREFIX) | tee -a $(E)/reports/eco_patch.rpt
-
-eco-patch: $(E)/eco_edits.json
-
-$(E)/7_final.odb: $(E)/eco_edits.json $(B)/7_final.odb flow/eco_route.tcl flow/boundary_pins.tcl
-	@mkdir -p $(E)/logs $(E)/reports
-	@echo "openroad flow/eco_route.tcl"
-	@ECO_EDITS=$< ECO_BUILD_DIR=$(E) $(OPENROAD) flow/eco_route.tcl > $(E)/logs/eco_route.log 2>&1 || \
-	  { tail -20 $(E)/logs/eco_route.log; exit 1; }
-	@grep -E '^eco:|Number of violations' $(E)/logs/eco_route.log | tail -6
-
-$(E)/7_final.def $(E)/7_final.spef: $(E)/7_final.odb
-
-$(E)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
-	@mkdir -p $(E)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(E)
-
-$(E)/7_final.gds: $(E)/7_final.odb $(E)/klayout.lyt
-	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(E)/7_final.def \
-	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(E)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(E)/logs/eco_gds.log 2>&1 || { tail -20 $(E)/logs/eco_gds.log; exit 1; }
-
-# Slack at every pin that the patch connects, on the base and on the ECO database, at SS in func mode.
-$(E)/reports/eco_slack.rpt: $(E)/7_final.odb scripts/eco_slack.tcl scripts/eco_slack_table.py
-	ECO_EDITS=$(E)/eco_edits.json SLACK_DB=$(B)/7_final.odb SLACK_SPEF=$(B)/7_final.spef \
-	  $(OPENROAD) scripts/eco_slack.tcl > $(E)/logs/eco_slack_base.log 2>&1 || { tail -20 $(E)/logs/eco_slack_base.log; exit 1; }
-	ECO_EDITS=$(E)/eco_edits.json SLACK_DB=$(E)/7_final.odb SLACK_SPEF=$(E)/7_final.spef \
-	  $(OPENROAD) scripts/eco_slack.tcl > $(E)/logs/eco_slack_eco.log 2>&1 || { tail -20 $(E)/logs/eco_slack_eco.log; exit 1; }
-	python3 scripts/eco_slack_table.py $(E)/logs/eco_slack_base.log $(E)/logs/eco_slack_eco.log > $@
-	@sort -t "$$(printf '\t')" -k3 -g $@ | head -8
-
-eco-final: $(E)/7_final.gds $(E)/reports/eco_slack.rpt
-
 # CLOCK REPORT
 CLOCK_DB ?= $(B)/7_final.odb
 CLOCK_SPEF ?= $(B)/7_final.spef
@@ -605,12 +519,8 @@ SIGNOFF_CI_SIDE_CORES ?= 4
 signoff-function:
 	signoff run signoff/cmp_lane.toml -j $(SIGNOFF_CI_CORES) --only $(CI_CHECKS) --out $(SIGNOFF_CI_DIR)
 
-# The ECO's and the fast grade's mutants run in their full sign-off runs, to keep CI within its
-# 20 minutes.
+# The fast grade's mutants run in its full sign-off run, to keep CI within its 20 minutes.
 CI_SIDE_CHECKS ?= lock,design,bench,coverage
-
-signoff-function-eco: $(E)/rtl.stamp
-	signoff run signoff/cmp_lane_eco.toml -j $(SIGNOFF_CI_SIDE_CORES) --only $(CI_SIDE_CHECKS) --out $(SIGNOFF_CI_DIR)_eco
 
 signoff-function-fast:
 	signoff run signoff/cmp_lane_fast.toml -j $(SIGNOFF_CI_SIDE_CORES) --only $(CI_SIDE_CHECKS) --out $(SIGNOFF_CI_DIR)_fast
@@ -625,7 +535,7 @@ signoff-early-fast:
 # The fast grade's RTL differs in its SRAM wrappers, so its four-state check runs too.
 .PHONY: check-xprop-fast
 check-xprop-fast:
-	$(MAKE) --no-print-directory check-xprop SIM_DESIGN=fast/design.json SIM_PLUSARGS=+expected_id=434d0002 \
+	$(MAKE) --no-print-directory check-xprop SIM_DESIGN=fast/design.json \
 	  SIM_CHECK_DIR=build/sim_fast_ci
 
 # The compact derivative's RTL is the fast grade's, so its function checks are the fast grade's. Its
@@ -634,7 +544,7 @@ check-xprop-fast:
 ci-compact:
 	$(COMPACT) -k ci-flow check-floorplan-bad signoff-early
 
-CI_PARTS = signoff-function signoff-function-eco signoff-function-fast ci-flow check-floorplan-bad signoff-early signoff-early-fast ci-compact model-tests check-divider \
+CI_PARTS = signoff-function signoff-function-fast ci-flow check-floorplan-bad signoff-early signoff-early-fast ci-compact model-tests check-divider \
            check-divider-bad check-xprop check-xprop-bad check-xprop-fast check-fast-patch check-fast-patch-bad
 CI_JOBS ?= 8
 
@@ -642,27 +552,18 @@ ci:
 	$(MAKE) -k -j $(CI_JOBS) --output-sync=target --no-print-directory $(CI_PARTS)
 
 # SIGN-OFF
-# A clean build of the base to GDS and its sign-off with the record, then the metal-only ECO on
-# the base's routed database and its sign-off with the record, the project's own checks on the ECO
-# (its RTL and database, with the base's placement for the floorplan check) and the hand-off views
-# of the ECO database. Every part runs, and the target fails if any part failed. The sign-off
-# command runs alone, since its tools have time-outs.
+# A clean build of the base grade to GDS, its sign-off with the record, the project's own checks on
+# its RTL and database and its hand-off views. Every part runs, and the target fails if any part
+# failed. The sign-off command runs alone, since its tools have time-outs.
 .PHONY: signoff project-checks handoff-views
 SIGNOFF_DIR ?= build/signoff
 PROJECT_CHECKS = check-divider check-divider-bad check-xprop check-xprop-bad check-floorplan check-floorplan-bad \
                  clock-report clock-report-bad check-scan check-scan-bad
-ECO_CHECK_VARS = SIM_DESIGN=eco/design.json SIM_PLUSARGS=+expected_id=434d0002 CLOCK_DB=$(E)/7_final.odb \
-                 CLOCK_SPEF=$(E)/7_final.spef SCAN_DB=$(E)/7_final.odb SCAN_CHAIN_FILE=$(B)/reports/4_scan_chains.tsv
-# The hand-off targets read BUILD_DIR/7_final.*, which for the ECO are its own results: make must
-# take them as they are and never rebuild them with the base's recipes.
-ECO_AS_FINAL = BUILD_DIR=$(E) -o $(E)/7_final.odb -o $(E)/7_final.def -o $(E)/7_final.spef -o $(E)/7_final.gds
 
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) final
 	status=0; signoff run signoff/cmp_lane.toml --record --out $(SIGNOFF_DIR)/cmp_lane || status=1; \
-	$(MAKE) eco-final || status=1; \
-	signoff run signoff/cmp_lane_eco.toml --record --out $(SIGNOFF_DIR)/cmp_lane_eco || status=1; \
 	$(MAKE) -k -j 2 project-checks handoff-views || status=1; exit $$status
 
 # FAST SPEED GRADE
@@ -670,7 +571,7 @@ signoff:
 # checks on its RTL and database and its hand-off views. Release 1.1's build is left alone.
 .PHONY: signoff-fast project-checks-fast handoff-views-fast
 FAST = $(MAKE) GRADE=fast
-FAST_CHECK_VARS = SIM_DESIGN=fast/design.json SIM_PLUSARGS=+expected_id=434d0002 SIM_CHECK_DIR=build/sim_fast \
+FAST_CHECK_VARS = SIM_DESIGN=fast/design.json SIM_CHECK_DIR=build/sim_fast \
                   SCAN_CHECK_DIR=build/scan_fast
 
 signoff-fast:
@@ -704,18 +605,18 @@ handoff-views-fast:
 
 # The checks run one at a time beside the views, since the scan check has a time-out.
 project-checks:
-	$(MAKE) -k $(PROJECT_CHECKS) $(ECO_CHECK_VARS)
+	$(MAKE) -k $(PROJECT_CHECKS)
 
 handoff-views:
-	$(MAKE) -k handoff final-image units-image $(ECO_AS_FINAL)
-	$(MAKE) handoff-readback $(ECO_AS_FINAL)
+	$(MAKE) -k handoff final-image units-image
+	$(MAKE) handoff-readback
 
 # COMPACT DERIVATIVE
 # A clean build of the compact derivative to GDS in its own folder, its sign-off with the record, the
 # own checks on its RTL and database and its hand-off views. The other releases' builds are left alone.
 .PHONY: signoff-compact project-checks-compact handoff-views-compact signoff-early-compact
 COMPACT = $(MAKE) GRADE=compact
-COMPACT_CHECK_VARS = SIM_DESIGN=compact/design.json SIM_PLUSARGS=+expected_id=434d0002 SIM_CHECK_DIR=build/sim_compact \
+COMPACT_CHECK_VARS = SIM_DESIGN=compact/design.json SIM_CHECK_DIR=build/sim_compact \
                      SCAN_CHECK_DIR=build/scan_compact
 
 signoff-compact:

@@ -11,7 +11,7 @@
     "rtl/clk_rst.sv",
     "rtl/host_if.sv",
     "rtl/enc_lane.sv",
-    "rtl/enc_pack.sv",
+    "eco/rtl/enc_pack.sv",
     "rtl/mc_if.sv",
     "rtl/dec_unpack.sv",
     "rtl/dec_lane.sv",
@@ -19,8 +19,8 @@
     "rtl/sampler.sv",
     "rtl/tracker.sv",
     "rtl/meta_if.sv",
-    "rtl/reg_ring.sv",
-    "rtl/cmp_lane.sv"
+    "eco/rtl/reg_ring.sv",
+    "eco/rtl/cmp_lane.sv"
   ],
   "inc": [],
   "clocks": [

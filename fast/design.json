@@ -70,7 +70,7 @@
   "bench": {
     "top": "cmp_lane_tb",
     "files": [
-      "eco/tb/cmp_lane_tb.sv"
+      "tb/cmp_lane_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -24,11 +24,6 @@ export PIN_ORDER_FILE = constraints/compact/pins.tsv
 # The M7 straps at the base's offset miss the centre channel by 2 um, so one more pair runs up it.
 export PDN_M7_CENTRE = 1
 
-# SCAN
-# Each chain ends on a register chosen by name, so that the register behind scan_out does not move
-# with the placement and the crossing entry in the sign-off configuration stays the same.
-export SCAN_FIXED_ENDS = 1
-
 # PLACEMENT
 # Setup is repaired on the placement too, as in the fast grade, since the denser core has longer
 # detours around the macros.

@@ -28,8 +28,9 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFAS
 # SCAN
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_CHAINS = 8
-# 1 ends each chain on a register chosen by name rather than by place (see flow/4_scan.tcl).
-export SCAN_FIXED_ENDS = 0
+# Each chain ends on a register chosen by name, so that the register behind scan_out does not move
+# with the placement and the crossing entry in the sign-off configuration stays the same.
+export SCAN_FIXED_ENDS = 1
 export SLVT_MAX_PCT = 25
 
 # FLOORPLAN

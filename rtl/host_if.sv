@@ -49,7 +49,11 @@ module host_if #(
   logic [3:0] lines_outstanding;
   logic       credit_now;
   logic       boundary_next;
+  logic       wr_ready;
 
+  // The port's ready and valid fall with rst_n itself, so that no beat moves
+  // at the edge where the reset acts.
+  assign host_wr_ready = rst_n && wr_ready;
   assign wr_accept = host_wr_valid && host_wr_ready;
   assign first_accept = wr_accept && (wr_beat == 2'd0);
   assign lines_outstanding = lines_admitted - wr_lines_done;
@@ -60,7 +64,7 @@ module host_if #(
     if (!rst_n) begin
       wr_beat <= 2'd0;
       lines_admitted <= 4'd0;
-      host_wr_ready <= 1'b0;
+      wr_ready <= 1'b0;
       wr_held <= 1'b0;
     end else begin
       if (wr_accept) begin
@@ -70,9 +74,9 @@ module host_if #(
         lines_admitted <= lines_admitted + 4'd1;
       end
       if (!boundary_next) begin
-        host_wr_ready <= 1'b1;
+        wr_ready <= 1'b1;
       end else begin
-        host_wr_ready <= !wr_hold && credit_now;
+        wr_ready <= !wr_hold && credit_now;
       end
       wr_held <= wr_hold && boundary_next;
     end
@@ -164,11 +168,13 @@ module host_if #(
   logic                   output_load;
   logic                   output_fill;
   logic                   output_valid_next;
+  logic                   rd_valid;
 
+  assign host_rd_valid = rst_n && rd_valid;
   assign queue_empty = (queue_write == queue_read);
-  assign output_load = !host_rd_valid || host_rd_ready;
+  assign output_load = !rd_valid || host_rd_ready;
   assign output_fill = output_load && (!queue_empty || rd_beat_valid);
-  assign output_valid_next = output_fill || (host_rd_valid && !host_rd_ready);
+  assign output_valid_next = output_fill || (rd_valid && !host_rd_ready);
   assign queue_write_next = queue_write + (RD_PTR_BITS+1)'(rd_beat_valid);
   assign queue_read_next = queue_read + (RD_PTR_BITS+1)'(output_fill);
 
@@ -185,7 +191,7 @@ module host_if #(
     if (!rst_n) begin
       queue_write <= '0;
       queue_read <= '0;
-      host_rd_valid <= 1'b0;
+      rd_valid <= 1'b0;
       host_rd_last <= 1'b0;
       host_rd_poison <= 1'b0;
       rd_idle <= 1'b1;
@@ -193,7 +199,7 @@ module host_if #(
     end else begin
       queue_write <= queue_write_next;
       queue_read <= queue_read_next;
-      host_rd_valid <= output_valid_next;
+      rd_valid <= output_valid_next;
       if (output_fill) begin
         host_rd_last <= queue_empty ? rd_beat_last : queue_last[queue_read[RD_PTR_BITS-1:0]];
         host_rd_poison <= queue_empty ? rd_beat_poison : queue_poison[queue_read[RD_PTR_BITS-1:0]];

@@ -59,6 +59,7 @@ module mc_if #(
   logic         stage_tail;
   logic         stage_beat;                // beat of the head line on the port
   logic         stage_ready;
+  logic         stage_cut;                 // the previous edge was in reset
 
   logic         head_last;
   logic         line_take;
@@ -106,12 +107,25 @@ module mc_if #(
     end
   end
 
+  // An mc_clk domain reset drops the head line only, at its first edge. The
+  // second entry has not reached the port yet and leaves after the reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    stage_cut <= !rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!por_div_n) begin
       stage_two   <= '0;
       stage_count <= '0;
       stage_head  <= 1'b0;
       stage_tail  <= 1'b0;
+      stage_beat  <= 1'b0;
+      stage_ready <= 1'b0;
+    end else if (!rst_n) begin
+      if (!stage_cut && stage_count != 2'd0) begin
+        stage_head  <= !stage_head;
+        stage_count <= stage_count - 2'd1;
+      end
       stage_beat  <= 1'b0;
       stage_ready <= 1'b0;
     end else begin

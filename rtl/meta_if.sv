@@ -33,6 +33,8 @@ module meta_if (
   logic                   push;
   logic                   pop;
   logic [2:0]             write_slot;
+  logic                   out_valid;
+  logic                   in_ready;
 
   // RECORD QUEUE
   assign push       = rec_valid && rec_ready;
@@ -59,16 +61,19 @@ module meta_if (
   end
 
   // The queue is kept through a meta_clk domain reset, which only pauses
-  // delivery in both directions.
+  // delivery in both directions. The port's valid falls with rst_n itself,
+  // so that no record leaves at the edge where the reset acts.
   always_ff @(posedge clk) begin
     if (!rst_n || !por_div_n) begin
-      rec_ready      <= 1'b0;
-      meta_out_valid <= 1'b0;
+      rec_ready <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      rec_ready      <= count_next < 3'(DEPTH);
-      meta_out_valid <= count_next != 3'd0;
+      rec_ready <= count_next < 3'(DEPTH);
+      out_valid <= count_next != 3'd0;
     end
   end
+
+  assign meta_out_valid = rst_n && out_valid;
 
   assign meta_out_data = {{(64 - RECORD_BITS){1'b0}}, entry[0]};
 
@@ -89,15 +94,19 @@ module meta_if (
   end
 
   // FREE EVENTS
+  // Ready falls with rst_n itself, so that no event is taken at the edge
+  // where the reset acts and then lost.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      meta_in_ready <= 1'b0;
-      free_valid    <= 1'b0;
+      in_ready   <= 1'b0;
+      free_valid <= 1'b0;
     end else begin
-      meta_in_ready <= 1'b1;
-      free_valid    <= meta_in_valid && meta_in_ready;
+      in_ready   <= 1'b1;
+      free_valid <= meta_in_valid && meta_in_ready;
     end
   end
+
+  assign meta_in_ready = rst_n && in_ready;
 
   always_ff @(posedge clk) begin
     if (meta_in_valid && meta_in_ready) begin

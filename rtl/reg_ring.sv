@@ -235,8 +235,10 @@ module reg_ring (
     end
   end
 
+  // A snapshot is taken only out of reset, so that the copies keep the values
+  // from before a held reset.
   always_ff @(posedge clk_core) begin
-    if (core_req_synced && !core_ack) begin
+    if (rst_core_n && core_req_synced && !core_ack) begin
       core_status <= {frame_errors, fill_flag, install_pending, slot_valid, cur_version};
     end
   end
@@ -286,7 +288,7 @@ module reg_ring (
   end
 
   always_ff @(posedge clk_meta) begin
-    if (meta_req_synced && !meta_ack) begin
+    if (rst_meta_n && meta_req_synced && !meta_ack) begin
       meta_status <= {sampler_ready, free_errors, live[1], live[0]};
     end
   end

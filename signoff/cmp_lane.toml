@@ -99,8 +99,10 @@ scheme = "qualified"
 from = ["u_reg_ring.core_status", "u_reg_ring.meta_status"]
 reason = "status held by its domain while its acknowledge is high, copied on the synchronized acknowledge"
 
+# The ring_clk chain ends on its domain's register that comes last by name (SCAN_FIXED_ENDS), the
+# same for every placement.
 [[crossing]]
 scheme = "other"
-from = ["u_reg_ring.ring_out[3]"]
+from = ["u_reg_ring.write_raw_only"]
 to = ["scan_out[7]"]
 reason = "the last flop of the ring_clk scan chain drives scan_out[7]; the port carries data only in shift mode, on scan_clk"

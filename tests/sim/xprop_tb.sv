@@ -286,7 +286,7 @@ module xprop_tb;
   logic [7:0]  frame_register;
   logic [31:0] frame_value;
   logic [31:0] id_value = 'x;
-  logic [31:0] expected_id = 32'h434D_0001;
+  logic [31:0] expected_id = 32'h434D_0002;
 
   always @(posedge ring_clk) begin
     if (frame_index == 0 && ring_out[7] === 1'b1) begin
