@@ -484,8 +484,9 @@ lef-pins-bad:
 	   echo "lef_pins passed a moved pin"; exit 1; fi
 	@echo "lef_pins refused the moved pin as expected"
 
-# A grade on another die keeps each edge's pins, layers and order but not their positions, so it is
-# held to the order only. The reference can be a LEF or a pin order table in the format of pins.tsv.
+# Every grade keeps release 1.1's pins on each edge, with their layers and order, and the compact
+# derivative not their positions, so each grade's LEF is held to that order. The reference can be a
+# LEF or a pin order table in the format of pins.tsv.
 LEF_ORDER_REFERENCE ?= constraints/compact/pins.tsv
 
 .PHONY: lef-pins-order lef-pins-order-bad
@@ -602,6 +603,7 @@ project-checks-fast:
 handoff-views-fast:
 	$(FAST) -k handoff final-image units-image
 	$(FAST) handoff-readback
+	$(FAST) lef-pins-order lef-pins-order-bad
 
 # The checks run one at a time beside the views, since the scan check has a time-out.
 project-checks:
@@ -610,6 +612,7 @@ project-checks:
 handoff-views:
 	$(MAKE) -k handoff final-image units-image
 	$(MAKE) handoff-readback
+	$(MAKE) lef-pins-order lef-pins-order-bad
 
 # COMPACT DERIVATIVE
 # A clean build of the compact derivative to GDS in its own folder, its sign-off with the record, the

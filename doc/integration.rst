@@ -192,12 +192,15 @@ assertion and on release. The SDC bounds each one from its pin to its
 synchronizer by one period of its clock. test_mode bypasses the
 synchronizers, so the tester drives the domain resets directly.
 
+Each domain reset stays asserted for at least three cycles of its own clock.
 por_rst_n may be asserted only while all four domain resets are asserted,
 and the domain resets must stay asserted for at least 16 core_clk cycles
 after por_rst_n is released. That gives the meta_clk domain four edges of
 reset before it runs.
 
-No port accepts a transfer while the logic behind it is in reset. A reset of
+A domain reset acts from the third edge of its clock after the pin changes.
+No port accepts a transfer while the logic behind it is in reset, except the
+memory read port at one edge of a core_clk domain reset (below). A reset of
 one domain alone does the following at the ports.
 
 ===========  ==============================================================
@@ -205,17 +208,22 @@ reset        what is seen at the ports
 ===========  ==============================================================
 core_rst_n   host_wr_ready and host_rd_valid fall. Lines that have not yet
              reached mc_if are dropped, and none of them has a record.
-             mc_rd_ready is low during the reset and for up to 12 core
-             cycles after it, and mc_if accepts and discards the rest of a
-             read line that the reset cut. After release the host starts
-             with the first beat of a line. If an install was filling the
-             encode copies, host_wr_ready stays low until the install ends.
-             FRAME_ERRORS is cleared.
-mc_rst_n     mc_wr_valid and mc_rd_ready fall. The line in staging is
-             dropped with its record, and the memory controller must discard
-             the part of it that it received. A read line whose first beat
-             reached the core goes to the host with host_rd_poison set.
-             mc_rd_ready stays low for up to 12 core cycles after release.
+             mc_rd_ready falls only after the first mc_clk edge at or after
+             the edge where the reset acts, and a beat taken at that edge is
+             dropped with the rest of its line. mc_rd_ready then stays low
+             during the reset and for up to 12 core cycles after it, and
+             mc_if accepts and discards the rest of a read line that the
+             reset cut. After release the host starts with the first beat
+             of a line. If an install was filling the encode copies,
+             host_wr_ready stays low until the install ends. FRAME_ERRORS is
+             cleared.
+mc_rst_n     mc_wr_valid and mc_rd_ready fall. The line on the memory write
+             port is dropped with its record, and the memory controller must
+             discard the part of it that it received. A line behind it in
+             the block leaves after the reset, in order. A read line whose
+             first beat was taken and whose second beat was not goes to the
+             host with host_rd_poison set. mc_rd_ready stays low for up to
+             12 core cycles after release.
 meta_rst_n   meta_out_valid and meta_in_ready fall. The record queue and the
              live counts are kept, so records resume after release.
              FREE_ERRORS is cleared.
@@ -268,6 +276,9 @@ The neighbours must keep these rules, which the block relies on.
   on the memory read port.
 - When mc_rst_n is asserted the memory controller discards any partly
   received write line, because the block will not send the rest.
+- From the assertion of mc_rst_n until its release the memory controller
+  takes no write beat and sends no read beat, and it never sends the rest of
+  a read line that the reset cut.
 - Records arrive in the order of the lines' last write beats.
 
 The four lanes are chained ring_out to ring_in. A frame reaches the lane

@@ -110,6 +110,7 @@ phase_meta         out    1      high in the core_clk cycle that ends with a
 =================  =====  =====  ==============================================
 
 Every input is driven by BUFx4_ASAP7_75t_R, and every output sees 10 fF.
+Each domain reset stays asserted for at least three cycles of its own clock.
 
 Port rules
 ----------
@@ -131,9 +132,17 @@ Memory write
 
 Lines leave in the order in which their first host beats were accepted. A line
 is one beat (mc_wr_last set) or two. mc_wr_valid stays low while the record
-hold is full. The memory controller must discard a partly received line when
-mc_rst_n is asserted, since cmp_lane drops the line and never sends its rest.
-Its metadata record leaves on meta_out after the line's last beat was taken.
+hold is full. A line's metadata record leaves on meta_out after the line's
+last beat was taken.
+
+An mc_clk domain reset drops the line on the port, the head of mc_if's write
+staging, with its record at the reset's first edge. A line behind it, whose
+first beat has not reached the port, is kept and leaves after the reset, in
+order. The memory controller must discard a partly received line when
+mc_rst_n is asserted, since cmp_lane never sends its rest. From the assertion
+of mc_rst_n until its release the memory controller takes no write beat and
+sends no read beat, and it never sends the rest of a read line that the reset
+cut.
 
 Memory read
 ~~~~~~~~~~~
@@ -141,11 +150,17 @@ Memory read
 The memory controller returns a line exactly as it was written, with the raw
 flag of its record on mc_rd_raw and the same number of beats. A line has one
 or two beats, and mc_if ends a line after its second beat whatever
-mc_rd_last says. mc_rd_ready falls only between lines, except that it is
-low while the mc_clk or the core_clk domain is in reset and for up to 12 core
-cycles after, while the reset passes its synchronizers. Each read line gives
-four host beats, in the order of the memory reads. After a core_clk domain
-reset cuts a read line, mc_if accepts and discards the rest of that line.
+mc_rd_last says. Each read line gives four host beats, in the order of the
+memory reads. mc_rd_ready falls only between lines, except around a reset.
+
+mc_rd_ready is low while the mc_clk domain is in reset. A core_clk domain
+reset reaches it only at the first mc_clk edge at or after the edge where
+that reset acts, so the port can still take one beat at that edge, and the
+beat is then dropped with the rest of its line. From there mc_rd_ready is low
+while the core_clk domain is in reset. After either reset it stays low for up
+to 12 core cycles, while the reset passes its synchronizers. After a core_clk
+domain reset cuts a read line, mc_if accepts and discards the rest of that
+line.
 
 Metadata records and free events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,11 +224,16 @@ number  name          access  contents
 0       ID            RO      0x434D0002 (0x434D0001 before release 1.1)
 1       CTRL          RW      bit 0 sample_enable, reset value 1;
                               bit 1 raw_only, reset value 0
-2       INSTALL       RW      write bit 0 = 1 to request an install;
-                              reads bit 0 = request pending
-3       STATUS        RO      bits 7..0 cur, 9..8 slot valid,
-                              10 request pending, 11 sampler_ready,
-                              12 fill flag
+2       INSTALL       RW      write bit 0 = 1 to request an install,
+                              a write with bit 0 clear has no effect;
+                              reads bit 0 = request pending, which
+                              reads 1 from the last byte of an INSTALL
+                              write with bit 0 set, also while the
+                              core_clk domain is held in reset
+3       STATUS        RO      bits 7..0 cur;
+                              9..8 slot valid, bit 8 + s for slot s;
+                              10 request pending, as INSTALL bit 0;
+                              11 sampler_ready; 12 fill flag
 4       LIVE0         RO      live count of slot 0, 32 bits
 5       LIVE1         RO      live count of slot 1, 32 bits
 6       FREE_ERRORS   RW      free events in error, 16 bits, saturating;
@@ -226,9 +246,16 @@ Other numbers read zero and ignore writes. Status values are copies in the
 ring_clk domain, refreshed by a request and acknowledge loop, and a read
 returns a value at most 1 us old. Writes reach their domain within 1 us.
 Both hold while the domain is out of reset. A domain held in reset answers
-no request, so its copies (STATUS and FRAME_ERRORS for core_clk, LIVE0,
-LIVE1 and FREE_ERRORS for meta_clk) keep the values taken before the reset,
-and a write to it waits, until the first round after the reset ends.
+no request, so its copies keep the values taken before the reset, and a write
+to it waits, until the first round after the reset ends. The core_clk
+domain's copies are STATUS bits 12 and 9..0 and FRAME_ERRORS, and the
+meta_clk domain's are STATUS bit 11, LIVE0, LIVE1 and FREE_ERRORS.
+
+ring_rst_n clears the copies, and a write not yet delivered to its domain
+when ring_rst_n is asserted is lost. After ring_rst_n is released a frame may
+begin from the third ring_clk cycle. A frame that begins within 8 ring_clk
+cycles of the release can read zero in INSTALL, STATUS, LIVE0, LIVE1,
+FREE_ERRORS and FRAME_ERRORS.
 
 CTRL reads back both bits as written. Its other bits read zero and ignore
 writes.
@@ -253,25 +280,36 @@ and latency are those of any raw line.
 Where requests meet
 -------------------
 
-==========================================  ===============================
-case                                        outcome
-==========================================  ===============================
-install write and encode read of one copy   cannot meet: the write path is
-                                            empty while the copies are
-                                            filled
-install write and decode read of one bank   cannot meet: a bank write takes
-                                            a cycle in which the unpacker
-                                            starts no line
-sampler update and install read of a table  cannot meet: the sampler is
-                                            frozen, and drops samples, for
-                                            the whole install
-tracker increment and decrement of one      both apply, the count is
-count in one cycle                          unchanged
-FREE_ERRORS or FRAME_ERRORS cleared in the  the clear applies first, the
-cycle its event counts                      count is 1
-ring write of INSTALL while a request is    merged into the pending request
-pending
-free event and record of one line in one    both apply
-cycle
-two frames for one register back to back    applied in order
-==========================================  ===============================
++--------------------------------------+---------------------------------------+
+| case                                 | outcome                               |
++======================================+=======================================+
+| install write and encode read of one | cannot meet: the write path is empty  |
+| copy                                 | while the copies are filled           |
++--------------------------------------+---------------------------------------+
+| install write and decode read of one | cannot meet: a bank write takes a     |
+| bank                                 | cycle in which the unpacker starts no |
+|                                      | line                                  |
++--------------------------------------+---------------------------------------+
+| sampler update and install read of a | cannot meet: the sampler is frozen,   |
+| table                                | and drops samples, for the whole      |
+|                                      | install                               |
++--------------------------------------+---------------------------------------+
+| tracker increment and decrement of   | both apply, the count is unchanged    |
+| one count in one cycle               |                                       |
++--------------------------------------+---------------------------------------+
+| FREE_ERRORS or FRAME_ERRORS cleared  | the clear applies first, the count is |
+| in the cycle its event counts        | 1                                     |
++--------------------------------------+---------------------------------------+
+| ring write of INSTALL while a        | merged into the pending request       |
+| request is pending                   |                                       |
++--------------------------------------+---------------------------------------+
+| ring write of INSTALL as a pending   | merged, or a new request; either may  |
+| install completes                    | occur                                 |
++--------------------------------------+---------------------------------------+
+| free event and record of one line in | both apply                            |
+| one cycle                            |                                       |
++--------------------------------------+---------------------------------------+
+| two writes to one register back to   | applied in order; a read right after  |
+| back                                 | a write can return the value from     |
+|                                      | before it                             |
++--------------------------------------+---------------------------------------+

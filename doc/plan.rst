@@ -214,15 +214,16 @@ E5      field and size of four words into the packer
 P1      running offset and placement of the four fields of each beat
 P2      line size, raw decision (size or CTRL.raw_only), record, line into
         the line queue
-X       line into the mc_clk staging register at an mc_clk edge
+X       line into mc_if's write staging (two line entries) at an mc_clk
+        edge
 ======  ======================================================================
 
 The last beat of a line enters E0 at edge 3, so its words reach P2 at edge 10
-and the staging register at the mc_clk edge at 11 or 12. The first memory
-write beat is then valid for the edge at 12 or 13, against a limit of 14
-cycles. The encode latency figure counts core_clk edges from the edge that
-accepts the first host beat to the first edge at which ``mc_wr_valid`` is
-high.
+and the write staging at the mc_clk edge at 11 or 12. The first memory write
+beat is then taken at edge 13 or 14, the next mc_clk edge, against a limit
+of 14 cycles. The encode latency figure counts core_clk edges from the edge
+that accepts the first host beat to the mc_clk edge at which the first memory
+write beat is taken, with ``mc_wr_valid`` and ``mc_wr_ready`` high.
 
 The pipeline never stalls. Host intake is throttled by a credit count instead:
 ``host_wr_ready`` admits the first beat of a line only while the line queue
@@ -285,15 +286,15 @@ dictionary.
 Records and live counts
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A line's metadata record travels with the line into the mc_if staging
-register. When the memory write port accepts the line's last beat, the record
-moves into the record hold, and from there into the meta_if record queue at a
+A line's metadata record travels with the line into mc_if's write staging.
+When the memory write port accepts the line's last beat, the record moves
+into the record hold, and from there into the meta_if record queue at a
 meta_clk edge. The tracker adds one to ``live[version[0]]`` for each record
 without the raw flag in the cycle it enters the queue. The hold and the queue
 are reset by por_rst_n only, so a record whose line is in memory is never
-lost. A domain reset only pauses its delivery. A line in staging whose last
-beat has not been accepted is dropped with its record by an mc_clk domain
-reset.
+lost. A domain reset only pauses its delivery. An mc_clk domain reset drops
+the line at the head of staging, whose last beat has not been accepted, with
+its record (Resets).
 
 A free event carries the version and the raw flag of the freed line. The
 tracker ignores a free event with the raw flag. Otherwise it takes one off
@@ -334,8 +335,11 @@ Line n is sampled when n is a multiple of 4, and its sampled word is word
 ``n[5:2]``. A zero word is not sampled. The sample goes to the sampler when
 CTRL.sample_enable is set. The sampler drops it while its tables are being
 initialized, while it is frozen by an install, or while meta_clk is in reset.
-Samples arrive at most once every 16 core cycles, and the sampler finishes
-each update within 12, so no other sample is ever dropped.
+Between core_clk domain resets samples arrive at most once every 16 core
+cycles, and the sampler finishes each update within 12. A core_clk domain
+reset restarts the line count, so the first sample after it can follow the
+last one before it by less than 16 core cycles and is then dropped. A sample
+of a line that a core reset cuts may or may not reach the sampler.
 
 The core domain's copy of sample_enable is reset to 1 by a core_clk domain
 reset and takes CTRL's value again with the first handshake round after
@@ -449,10 +453,12 @@ Resets
 
 Each domain has its own active-low reset: core_rst_n, mc_rst_n, meta_rst_n and
 ring_rst_n. Each passes a two-flop synchronizer in its domain and acts as a
-synchronous reset, assertion and release alike. Synchronous assertion keeps a
-reset edge from landing inside the setup window of registers that feed
-retained state or an SRAM. test_mode bypasses the synchronizers.
+synchronous reset from the third edge of its domain after the pin changes,
+assertion and release alike. Synchronous assertion keeps a reset edge from
+landing inside the setup window of registers that feed retained state or an
+SRAM. test_mode bypasses the synchronizers.
 
+Each domain reset stays asserted for at least three cycles of its own clock.
 por_rst_n is asserted only while all four domain resets are asserted, and
 they are released at least 16 core cycles after it. That leaves four meta_clk
 edges to reset the meta_clk domain.
@@ -460,30 +466,49 @@ edges to reset the meta_clk domain.
 =============  =============================================================
 reset          what it does alone
 =============  =============================================================
-core_rst_n     host_wr_ready and host_rd_valid fall. Lines in host_if, the
-               encode lanes and enc_pack are dropped before reaching mc_if, so
-               none has a record yet. Lines in the decode path are dropped,
-               and mc_if discards the rest of a read line that was cut. The
-               install restarts from step 1, and host intake stays held while
-               the fill flag is set. FRAME_ERRORS is cleared. After release
-               the host starts a new line with its first beat.
-mc_rst_n       mc_wr_valid and mc_rd_ready fall. The line in staging is
-               dropped with its record, and the memory controller also resets
-               its write framing. A read line whose first beat reached the
-               core is finished with poison. The record hold is kept.
+core_rst_n     host_wr_ready and host_rd_valid fall, and mc_rd_ready falls at
+               an mc_clk edge (below). Lines in host_if, the encode lanes and
+               enc_pack are dropped before reaching mc_if, so none has a
+               record yet. Lines in the decode path are dropped, and mc_if
+               discards the rest of a read line that was cut. The install
+               restarts from step 1, and host intake stays held while the
+               fill flag is set. FRAME_ERRORS is cleared. After release the
+               host starts a new line with its first beat.
+mc_rst_n       mc_wr_valid and mc_rd_ready fall. At the reset's first edge
+               the line at the head of mc_if's write staging, the one on the
+               memory write port, is dropped with its record. A line behind
+               it, whose first beat has not reached the port, is kept and
+               leaves after the reset, in order. The memory controller moves
+               no beat during the reset (interface, Memory write). A read line
+               whose first beat was taken and whose second beat was not goes
+               to the host with host_rd_poison set. The record hold is kept.
 meta_rst_n     meta_out_valid and meta_in_ready fall. The sampler abandons an
                update without writing it, and keeps its tables. The record
                queue and the live counts are kept. FREE_ERRORS is cleared. An
                install in steps 1 to 3 restarts from step 1.
 ring_rst_n     ring_out goes idle, the frame parser and the handshakes stop,
-               CTRL returns to its reset value.
+               CTRL returns to its reset value and the ring's status copies
+               are cleared. A write not yet delivered to its domain is lost.
 por_rst_n      all of the above, the dictionary state, the divide counter and
                the sampler's table initialization.
 =============  =============================================================
 
-No port accepts a transfer while the logic behind it is in reset. A domain
-learns of another domain's reset from that domain's synchronized reset, which
-it reads as a status bit.
+host_wr_ready and host_rd_valid are gated at the port with the synchronized
+core_clk domain reset, mc_wr_valid and mc_rd_ready with the mc_clk domain's,
+and meta_out_valid and meta_in_ready with the meta_clk domain's. Each is
+therefore low from the edge where its reset acts, and no transfer takes place
+at that edge.
+
+A domain learns of another domain's reset from that domain's synchronized
+reset, which it reads as a status bit. mc_if reads the core_clk domain's reset
+at its own mc_clk edges, so mc_rd_ready falls only after the first mc_clk edge
+at or after the edge where a core reset acts. The memory read port can take
+one beat at that edge, and the beat is dropped with the rest of its line.
+mc_rd_ready is not gated with the core reset at the port because, where the
+reset acts at an mc_clk edge, the synchronized reset falls only one core
+cycle before it, and the memory port's output budget takes 1,000 ps of the
+2,000 ps mc_clk period. Apart from that one edge, no port accepts a transfer
+while the logic behind it is in reset.
 
 Clock tree and insertion budget
 -------------------------------

@@ -5,7 +5,7 @@ The run records under runs/ quote sign-off runs through this script, so that an
 excerpt is the report's own text. It reads report.json from a sign-off output
 folder and fails on a missing file, a missing check or a check without items.
 
-    python3 scripts/report_items.py build/signoff/cmp_lane_eco [CHECK ...]
+    python3 scripts/report_items.py build/signoff/cmp_lane [CHECK ...]
 
 With no CHECK it prints every check's status line and the figures only.
 """
