@@ -347,6 +347,7 @@ module cmp_lane_tb;
 
   logic [511:0] original [int];
   longint       accept_cyc [int];
+  longint       store_cyc [int];          // cycle of the first memory write beat
   logic [255:0] mem_beat0 [int];
   logic [255:0] mem_beat1 [int];
   bit           mem_two [int];
@@ -411,6 +412,11 @@ module cmp_lane_tb;
   int     meta_reset_edges = 0;
   int     meta_release_edges = 0;      // meta_clk edges since meta_rst_n was released
   bit     meta_release_watch = 1'b0;
+  bit     read_stop = 1'b0;            // +read_stop: mc_rd_ready low through a core reset
+  bit     mc_rst_now = 1'b0;           // apply mc_rst_drive at the next core_clk edge
+  bit     meta_rst_now = 1'b0;         // apply meta_rst_drive at the next core_clk edge
+  bit     mc_drop_exact = 1'b0;        // an mc reset drops exactly write_drop_tag
+  int     write_drop_tag = -1;
 
   // HOST WRITE DRIVER STATE
   wline_t hw_line;
@@ -421,12 +427,14 @@ module cmp_lane_tb;
   int     hw_beat_gap_pct = 0;
   bit     hw_hold = 1'b0;
   bit     hw_hold_mid = 1'b0;
+  bit     hw_direct = 1'b0;            // a step drives the port itself
 
   // HOST READ MONITOR STATE
   int     hr_beat = 0;
   bit     hr_unexpected = 1'b0;
   bit     hr_poison = 1'b0;
   bit     hr_hold = 1'b0;
+  bit     hr_keep_ready = 1'b0;        // a host not reset with the block
   int     hr_ready_pct = 100;
   bit     hr_stalled = 1'b0;
   logic [127:0] hr_stall_data;
@@ -443,6 +451,7 @@ module cmp_lane_tb;
   bit     mw_stalled = 1'b0;
   logic [255:0] mw_stall_data;
   logic [16:0]  mw_stall_tag;
+  longint mw_first_cyc = 0;
 
   // MEMORY READ STATE
   read_t  mr_line;
@@ -458,6 +467,7 @@ module cmp_lane_tb;
 
   // METADATA STATE
   bit     mo_hold = 1'b0;
+  bit     mo_keep_ready = 1'b0;        // a metadata store not reset with the block
   int     mo_ready_pct = 100;
   bit     mo_stalled = 1'b0;
   logic [63:0] mo_stall_data;
@@ -465,6 +475,8 @@ module cmp_lane_tb;
   bit     mi_busy = 1'b0;
   int     mi_gap_pct = 0;
   bit     mi_hold = 1'b0;
+  bit     mi_direct = 1'b0;            // a step offers mi_event, held through a reset
+  int     mi_offer_wait = -1;          // core_clk edges until the step's event is offered
 
   bit     meta_reset_on_free = 1'b0;
   int     meta_reset_delay = 0;
@@ -513,9 +525,7 @@ module cmp_lane_tb;
   int     bg_mix = 0;
 
   // MEASUREMENTS
-  longint mc_wr_rise_cyc = -1;
   longint host_rd_rise_cyc = -1;
-  bit     mc_wr_valid_previous = 1'b0;
   bit     host_rd_valid_previous = 1'b0;
   longint rd_first_accept_cyc = -1;
   longint wr_window_start = -1;
@@ -634,6 +644,8 @@ module cmp_lane_tb;
                                            input logic [255:0] beat1, input bit two);
     int key;
     key = int'(tag);
+    if (key == write_drop_tag)
+      fail($sformatf("line %h reached memory after the mc reset that dropped it", tag));
     while (accepted_queue.size() != 0 && accepted_queue[0].tag != tag && accepted_queue[0].droppable) begin
       lines_dropped++;
       void'(accepted_queue.pop_front());
@@ -648,6 +660,7 @@ module cmp_lane_tb;
       void'(accepted_queue.pop_front());
     if (mem_state.exists(key) && mem_state[key] != 0)
       fail($sformatf("line %h written twice", tag));
+    store_cyc[key] = mw_first_cyc;
     mem_beat0[key] = beat0;
     mem_beat1[key] = two ? beat1 : '0;
     mem_two[key] = two;
@@ -899,10 +912,12 @@ module cmp_lane_tb;
     // reset pins
     por_rst_n <= por_drive;
     core_rst_n <= core_rst_drive;
-    if (mc_edge || !por_rst_n)
+    if (mc_edge || !por_rst_n || mc_rst_now)
       mc_rst_n <= mc_rst_drive;
-    if (meta_edge || !por_rst_n)
+    if (meta_edge || !por_rst_n || meta_rst_now)
       meta_rst_n <= meta_rst_drive;
+    mc_rst_now = 1'b0;
+    meta_rst_now = 1'b0;
     if (!core_rst_n)
       core_low_cyc = cyc;
     if (!core_rst_n && core_reset_edges == 0)
@@ -912,28 +927,45 @@ module cmp_lane_tb;
     if (!meta_rst_n)
       meta_low_cyc = cyc;
 
-    // ports stay closed while their logic is in reset
+    // Ports stay closed while their logic is in reset. A reset acts at the
+    // third edge of its domain that samples the pin low, and the ports are
+    // closed from that edge on.
     core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
-    if (core_reset_edges >= 4 && (host_wr_ready || host_rd_valid))
-      fail($sformatf("host_wr_ready %0d host_rd_valid %0d during a core_clk domain reset", host_wr_ready, host_rd_valid));
+    if (core_reset_edges >= 3 && (host_wr_ready || host_rd_valid))
+      fail($sformatf("host_wr_ready %0d host_rd_valid %0d at core_clk edge %0d of a core_clk domain reset",
+                     host_wr_ready, host_rd_valid, core_reset_edges));
     if (mc_edge) begin
       mc_reset_edges = mc_rst_n ? 0 : mc_reset_edges + 1;
-      if (mc_reset_edges >= 4 && (mc_wr_valid || mc_rd_ready))
-        fail($sformatf("mc_wr_valid %0d mc_rd_ready %0d during an mc_clk domain reset", mc_wr_valid, mc_rd_ready));
+      if (mc_reset_edges >= 3 && (mc_wr_valid || mc_rd_ready))
+        fail($sformatf("mc_wr_valid %0d mc_rd_ready %0d at mc_clk edge %0d of an mc_clk domain reset",
+                       mc_wr_valid, mc_rd_ready, mc_reset_edges));
+      if (read_stop && core_reset_edges >= 3 && mc_rd_ready)
+        fail($sformatf("mc_rd_ready high at an mc_clk edge %0d core cycles after a core_clk domain reset acted",
+                       core_reset_edges - 3));
     end
     if (meta_edge) begin
       meta_reset_edges = meta_rst_n ? 0 : meta_reset_edges + 1;
-      if (meta_reset_edges >= 4 && (meta_out_valid || meta_in_ready))
-        fail($sformatf("meta_out_valid %0d meta_in_ready %0d during a meta_clk domain reset", meta_out_valid, meta_in_ready));
+      if (meta_reset_edges >= 3 && (meta_out_valid || meta_in_ready))
+        fail($sformatf("meta_out_valid %0d meta_in_ready %0d at meta_clk edge %0d of a meta_clk domain reset",
+                       meta_out_valid, meta_in_ready, meta_reset_edges));
       meta_release_edges = meta_rst_n ? meta_release_edges + 1 : 0;
       if (meta_release_watch && meta_release_edges >= 1 && meta_release_edges <= 2 && (meta_out_valid || meta_in_ready))
         fail($sformatf("meta_out_valid %0d meta_in_ready %0d at meta_clk edge %0d after meta_rst_n was released, inside its synchronizer",
                        meta_out_valid, meta_in_ready, meta_release_edges));
     end
 
-    if (!core_rst_n || !mc_rst_n)
+    if (!core_rst_n || (!mc_rst_n && !mc_drop_exact))
       foreach (accepted_queue[i])
         accepted_queue[i].droppable = 1'b1;
+
+    if (mw_hold)
+      mc_wr_ready <= 1'b0;
+    if (mi_offer_wait == 0) begin
+      meta_in_valid <= 1'b1;
+      meta_in_data <= {rnd(), rnd() & ~32'h1ff} | {55'd0, mi_event.raw, mi_event.version};
+    end
+    if (mi_offer_wait >= 0)
+      mi_offer_wait--;
 
     host_write_edge();
     host_read_edge();
@@ -952,7 +984,7 @@ module cmp_lane_tb;
   // HOST WRITE DRIVER
   function automatic void host_write_edge();
     bit accepted;
-    accepted = host_wr_valid && host_wr_ready;
+    accepted = host_wr_valid && host_wr_ready && !hw_direct;
     if (accepted) begin
       if (hw_beat == 0)
         hw_first_cyc = cyc;
@@ -974,7 +1006,11 @@ module cmp_lane_tb;
       host_line_count = 0;
     end
 
-    if (!core_rst_drive) begin
+    if (hw_direct) begin
+      host_wr_valid <= 1'b1;
+      host_wr_data <= '0;
+      host_wr_last <= 1'b0;
+    end else if (!core_rst_drive) begin
       host_wr_valid <= 1'b0;
       hw_busy = 1'b0;
       hw_beat = 0;
@@ -1071,7 +1107,7 @@ module cmp_lane_tb;
       end
     end
 
-    host_rd_ready <= core_rst_drive && !hr_hold && chance(hr_ready_pct);
+    host_rd_ready <= (core_rst_drive || hr_keep_ready) && !hr_hold && chance(hr_ready_pct);
   endfunction
 
   // MEMORY WRITE PORT
@@ -1091,6 +1127,7 @@ module cmp_lane_tb;
       if (mw_beat == 0) begin
         mw_tag = mc_wr_tag;
         mw_beat0 = mc_wr_data;
+        mw_first_cyc = cyc;
         if (mc_wr_last)
           memory_line_done(mc_wr_tag, mc_wr_data, '0, 1'b0);
         else begin
@@ -1209,13 +1246,13 @@ module cmp_lane_tb;
     mo_stall_data = meta_out_data;
     if (meta_out_valid && meta_out_ready)
       handle_record(meta_out_data);
-    meta_out_ready <= meta_rst_drive && !mo_hold && chance(mo_ready_pct);
+    meta_out_ready <= (meta_rst_drive || mo_keep_ready) && !mo_hold && chance(mo_ready_pct);
   endfunction
 
   // FREE EVENTS
   function automatic void free_edge();
     bit accepted;
-    accepted = meta_in_valid && meta_in_ready && meta_rst_n;
+    accepted = meta_in_valid && meta_in_ready && (meta_rst_n || mi_direct);
     if (accepted) begin
       handle_free_accepted(mi_event);
       mi_busy = 1'b0;
@@ -1233,7 +1270,10 @@ module cmp_lane_tb;
       meta_reset_countdown--;
     if (!meta_rst_n)
       free_error_model = 0;
-    if (!meta_rst_drive)
+    if (mi_direct) begin
+      if (accepted)
+        meta_in_valid <= 1'b0;
+    end else if (!meta_rst_drive)
       meta_in_valid <= 1'b0;
     else if (meta_in_valid && !accepted && meta_rst_n) begin
       // hold the event until it is taken
@@ -1272,11 +1312,8 @@ module cmp_lane_tb;
 
   // MEASUREMENTS
   function automatic void measure_edge(input bit mc_edge);
-    if (mc_wr_valid && !mc_wr_valid_previous)
-      mc_wr_rise_cyc = cyc;
     if (host_rd_valid && !host_rd_valid_previous)
       host_rd_rise_cyc = cyc;
-    mc_wr_valid_previous = mc_wr_valid;
     host_rd_valid_previous = host_rd_valid;
 
     if (lines_accepted == wr_window_base && wr_window_start < 0)
@@ -1791,7 +1828,7 @@ module cmp_lane_tb;
     wait_core(rnd_below(4) + 1);
     tag = queue_write(words);
     while (!mem_state.exists(tag)) @(posedge core_clk);
-    latency = int'(mc_wr_rise_cyc - accept_cyc[tag]);
+    latency = int'(store_cyc[tag] - accept_cyc[tag]);
     $display("note: encode latency %0d cycles (line %h, %0d nonzero words)", latency, tag, line_codec::nonzero_words(words));
     if (latency > worst)
       worst = latency;
@@ -2236,17 +2273,146 @@ module cmp_lane_tb;
     core_rst_drive = 1'b1;
   endtask
 
+  // The copies of a domain held in reset keep the values taken before it.
+  // Each release falls on the 20 ns grid on which every clock repeats, so the
+  // ring's handshake rounds restart at the same point after each one. The
+  // next pin then falls 2 us after the release, plus a random time within
+  // the trial's own step of the round, so that the trials cover a whole round
+  // (60 ns for core_clk, 80 ns for meta_clk). The counter is read three
+  // times while the reset is held.
+  task automatic held_reset_copies(input bit meta, input int trials, input int step_ns);
+    logic [7:0] counter;
+    logic [7:0] other;
+    string      what;
+    real        release_time;
+    counter = meta ? REG_FREE_ERRORS : REG_FRAME_ERRORS;
+    other = meta ? REG_LIVE0 : REG_STATUS;
+    what = meta ? "FREE_ERRORS" : "FRAME_ERRORS";
+    wait_grid();
+    release_time = $realtime;
+    for (int trial = 0; trial < trials; trial++) begin
+      int          count;
+      logic [31:0] other_value;
+      real         start;
+      if (meta) begin
+        queue_free_event(8'd77, 1'b0);
+        queue_free_event(8'd78, 1'b0);
+        wait_free_drain();
+        count = free_error_model;
+      end else begin
+        for (int i = 0; i < 6; i++)
+          void'(queue_write(make_line(0), 1'b1));
+        wait_write_drain("badly framed lines");
+        count = frame_error_model;
+      end
+      settle_status();
+      expect_register(counter, count, {what, " before a held reset"});
+      ring_read(other, other_value);
+
+      start = release_time + 2000.0 + real'(step_ns * trial + rnd_below(step_ns));
+      if ($realtime > start)
+        fail($sformatf("held reset %0d set up %0.0f ns too late for its place in the handshake round", trial,
+                       $realtime - start));
+      while ($realtime < start) @(negedge core_clk);
+      if (meta) begin
+        meta_rst_drive = 1'b0;
+        meta_rst_now = 1'b1;
+      end else
+        core_rst_drive = 1'b0;
+      start = $realtime;
+      for (int read = 0; read < 3; read++) begin
+        while ($realtime - start < 400.0 + 500.0 * read) @(posedge core_clk);
+        expect_register(counter, count, $sformatf("%s %0.0f ns into a held reset", what, $realtime - start));
+      end
+      expect_register(other, other_value, $sformatf("register %0d %0.0f ns into a held reset", other, $realtime - start));
+      while ($realtime - start < 2000.0) @(negedge core_clk);
+      wait_grid();
+      if (meta)
+        meta_rst_drive = 1'b1;
+      else
+        core_rst_drive = 1'b1;
+      release_time = $realtime;
+    end
+    settle_status();
+    expect_register(counter, meta ? free_error_model : frame_error_model, {what, " after a held reset"});
+  endtask
+
+  task automatic wait_grid();
+    while ($realtime - 20.0 * $floor($realtime / 20.0) >= period_ns) @(negedge core_clk);
+  endtask
+
+  // A host that is not reset with the block keeps a zero beat valid through
+  // the reset. Beats are taken until the reset acts and never after.
+  task automatic host_write_through_reset();
+    for (int trial = 0; trial < 2; trial++) begin
+      repeat (1 + rnd_below(8)) @(negedge core_clk);
+      hw_direct = 1'b1;
+      core_rst_drive = 1'b0;
+      repeat (16 + rnd_below(25)) @(negedge core_clk);
+      hw_direct = 1'b0;
+      core_rst_drive = 1'b1;
+      wait_core(40);
+    end
+  endtask
+
+  // The host keeps host_rd_ready high through the reset, with a whole line
+  // waiting in the read queue.
+  task automatic host_read_through_reset();
+    for (int trial = 0; trial < 2; trial++) begin
+      hr_hold = 1'b1;
+      queue_read(readable[rnd_below(readable.size())]);
+      while (!host_rd_valid) @(posedge core_clk);
+      repeat (8 + rnd_below(4)) @(negedge core_clk);
+      hr_hold = 1'b0;
+      hr_keep_ready = 1'b1;
+      core_rst_drive = 1'b0;
+      repeat (16 + rnd_below(25)) @(negedge core_clk);
+      hr_keep_ready = 1'b0;
+      core_rst_drive = 1'b1;
+      wait_read_drain("read line cut by a core reset");
+    end
+  endtask
+
+  // Memory reads run back to back while the core domain is reset. This step
+  // runs only with +read_stop, outside the twelve runs, because the port can
+  // still take a beat at the first mc_clk edge at or after the edge where the
+  // core reset acts.
+  task automatic read_stop_resets();
+    step("memory reads stop at the first mc_clk edge of a core reset");
+    bg_read = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      wait_core(100 + rnd_below(60));
+      core_reset_pulse(16 + rnd_below(25));
+    end
+    wait_core(100);
+    bg_read = 1'b0;
+    wait_read_drain("reads around core resets");
+  endtask
+
   task automatic test_core_reset();
     int tags [$];
     longint mark;
     longint accepted_before;
     start_with_dictionary();
+    if (read_stop) begin
+      read_stop_resets();
+      return;
+    end
 
     step("framing errors cleared by a core reset");
     void'(queue_write(make_line(0), 1'b1));
     wait_write_drain("bad framing");
     settle_status();
     expect_register(REG_FRAME_ERRORS, 32'd2, "FRAME_ERRORS after a badly framed line");
+
+    step("FRAME_ERRORS and STATUS read during a held core reset");
+    held_reset_copies(1'b0, 8, 8);
+
+    step("host write beats held valid through a core reset");
+    host_write_through_reset();
+
+    step("host read beats taken through a core reset");
+    host_read_through_reset();
 
     step("resets in mid-traffic");
     bg_mix = 0;
@@ -2352,9 +2518,65 @@ module cmp_lane_tb;
     mc_rst_drive = 1'b1;
   endtask
 
+  // Lines of one nonzero word leave one every 4 core cycles, and the pin
+  // falls 1 to 4 core cycles after the edge that took the fourth. The memory
+  // controller holds mc_wr_ready low from then on. The line on the port when
+  // the reset acts is dropped with its record, and the line staged behind it
+  // leaves after the reset, followed by the rest in order.
+  task automatic staged_line_reset();
+    for (int delay = 1; delay <= 4; delay++) begin
+      int taken;
+      for (int i = 0; i < 16; i++) begin
+        logic [511:0] words;
+        words = '0;
+        words[32 * rnd_below(16) +: 32] = rnd() | 32'd1;
+        void'(queue_write(words));
+      end
+      taken = 0;
+      while (taken < 4) begin
+        @(posedge core_clk);
+        if (phase_mc && mc_wr_valid && mc_wr_ready)
+          taken++;
+      end
+
+      repeat (delay) @(negedge core_clk);
+      mc_drop_exact = 1'b1;
+      mw_hold = 1'b1;
+      mc_rst_drive = 1'b0;
+      mc_rst_now = 1'b1;
+
+      // the second mc_clk edge after the pin is the last before the reset acts
+      @(posedge core_clk);
+      wait_until_mc_edge();
+      wait_until_mc_edge();
+      if (!mc_wr_valid || accepted_queue.size() == 0 || mc_wr_tag != accepted_queue[0].tag)
+        fail($sformatf("mc_wr_valid %0d with line %h on the port as the mc reset acts, expected the oldest line",
+                       mc_wr_valid, mc_wr_tag));
+      else begin
+        write_drop_tag = int'(mc_wr_tag);
+        accepted_queue[0].droppable = 1'b1;
+        $display("note: mc_rst_n asserted %0d core cycles after a write beat, line %h on the port", delay, mc_wr_tag);
+      end
+      repeat (2 * (1 + rnd_below(5))) @(negedge core_clk);
+      mc_rst_drive = 1'b1;
+      mw_hold = 1'b0;
+      wait_write_drain("lines staged behind a dropped line");
+      mc_drop_exact = 1'b0;
+      write_drop_tag = -1;
+    end
+  endtask
+
   task automatic test_mc_reset();
     int tags [$];
-    start_with_dictionary();
+    power_on();
+
+    step("mc reset with a line on the write port and the next one staged");
+    staged_line_reset();
+
+    step("resets in mid-traffic");
+    train(768);
+    wait_write_drain("training");
+    install(8'd1, "first install");
     bg_mix = 1;
     traffic(1'b1);
     for (int i = 0; i < 4; i++) begin
@@ -2404,11 +2626,89 @@ module cmp_lane_tb;
     meta_rst_drive = 1'b1;
   endtask
 
+  // The controller keeps meta_in_valid up through the reset and counts the
+  // event as taken wherever valid and ready meet. The pin falls at each of
+  // the four phases of meta_clk, and the event is offered 1 to 8 core cycles
+  // after it, so some events first meet ready at the edge where the reset acts.
+  task automatic free_through_reset();
+    int tags [$];
+    int compressed [$];
+    for (int i = 0; i < 48; i++)
+      tags.push_back(queue_write(make_line(0)));
+    wait_write_drain("version 0 lines to free");
+    foreach (tags[i])
+      if (mem_state.exists(tags[i]) && mem_state[tags[i]] == 2 && !mem_raw[tags[i]])
+        compressed.push_back(tags[i]);
+    if (compressed.size() < 32) begin
+      fail($sformatf("only %0d of 48 version 0 lines stored compressed", compressed.size()));
+      return;
+    end
+    mi_direct = 1'b1;
+    for (int trial = 0; trial < 32; trial++) begin
+      int count;
+      remove_readable(compressed[trial]);
+      mem_state[compressed[trial]] = 3;
+      mi_event = '{tag: 16'(compressed[trial]), version: 8'd0, raw: 1'b0};
+      mi_busy = 1'b1;
+      do @(posedge core_clk); while (!phase_meta);
+      repeat (1 + trial % 4) @(negedge core_clk);
+      meta_rst_drive = 1'b0;
+      meta_rst_now = 1'b1;
+      mi_offer_wait = trial / 4 + 1;
+      repeat (60) @(negedge core_clk);
+      meta_rst_drive = 1'b1;
+      count = 0;
+      while (mi_busy && count < 400) begin
+        @(posedge core_clk);
+        count++;
+      end
+      if (mi_busy) begin
+        fail("free event offered in a meta reset was not taken after it");
+        break;
+      end
+    end
+    mi_direct = 1'b0;
+    check_counters("free events offered as meta resets began");
+  endtask
+
+  // The metadata store is not reset with the block and keeps meta_out_ready
+  // high. Records leave until the reset acts and wait from then on.
+  task automatic records_through_reset();
+    for (int phase = 0; phase < 4; phase++) begin
+      int tags [$];
+      mo_hold = 1'b1;
+      for (int i = 0; i < 5; i++)
+        tags.push_back(queue_write(make_line(1)));
+      while (!mem_state.exists(tags[4])) @(posedge core_clk);
+      wait_core(40);
+      do @(posedge core_clk); while (!phase_meta);
+      repeat (1 + phase) @(negedge core_clk);
+      mo_hold = 1'b0;
+      mo_keep_ready = 1'b1;
+      meta_rst_drive = 1'b0;
+      meta_rst_now = 1'b1;
+      repeat (60) @(negedge core_clk);
+      meta_rst_drive = 1'b1;
+      wait_write_drain("records waiting through a meta reset");
+      mo_keep_ready = 1'b0;
+    end
+  endtask
+
   task automatic test_meta_reset();
     int tag;
     int free_tag;
     longint mark;
-    start_with_dictionary();
+    power_on();
+
+    step("free events offered as a meta reset begins");
+    free_through_reset();
+
+    step("records taken through a meta reset");
+    records_through_reset();
+
+    train(768);
+    wait_write_drain("training");
+    install(8'd1, "first install");
 
     step("free errors cleared by a meta reset");
     queue_free_event(8'd77, 1'b0);
@@ -2418,6 +2718,9 @@ module cmp_lane_tb;
     meta_reset_pulse(5);
     settle_status();
     expect_register(REG_FREE_ERRORS, 32'd0, "FREE_ERRORS after a meta reset");
+
+    step("FREE_ERRORS and LIVE0 read during a held meta reset");
+    held_reset_copies(1'b1, 14, 6);
 
     step("resets as tracker counts change");
     bg_mix = 1;
@@ -3251,6 +3554,7 @@ module cmp_lane_tb;
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    read_stop = $test$plusargs("read_stop");
     rng_state = 32'h9e37_79b9 ^ 32'(seed * 7919);
     if (rng_state == 0)
       rng_state = 32'h1;
