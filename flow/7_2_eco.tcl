@@ -6,8 +6,13 @@ source flow/boundary_pins.tcl
 source flow/eco_split.tcl
 read_db $::env(BUILD_DIR)/$::env(ECO_INPUT).odb
 set ::clock_tree_built 1
-source flow/timing_setup.tcl
+
+# The parasitics come before the constraints, since each port's budget is taken at a reference
+# register chosen by its clock arrival as the SDC is read. Read the other way round, the arrivals
+# had no wire delay, and in run R21 a memory read input at FF in shift mode was timed against a
+# register 15 ps later than the one sign-off chose: +14.2 ps here, -1.1 ps at sign-off.
 read_spef $::env(BUILD_DIR)/$::env(ECO_INPUT).spef
+source flow/timing_setup.tcl
 
 set block [ord::get_db_block]
 set output $::env(BUILD_DIR)/$::env(ECO_STAGE)
