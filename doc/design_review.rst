@@ -189,9 +189,11 @@ S27   The integration notes said test_mode        low       The notes say that t
       1.2's power and IR drop.                              with release 1.3's figures.
 S28   CI ran the four-state check on the base     low       CI part check-xprop-fast.       CI
       RTL only.
-S29   The sign-off crossing entry names the       low       Entry set to ring_out[5] for    crossings in run R17's sign-off
-      register that ends the ring_clk chain,                release 1.3's placement. A new
-      which follows the placement.                          placement may move it again.
+S29   The sign-off crossing entry names the       low       Every grade ends its chains on  crossings in the sign-off runs
+      register that ends the ring_clk chain,                registers chosen by name        of R20, R21 and R22
+      which follows the placement.                          (SCAN_FIXED_ENDS), and the
+                                                            entry names
+                                                            u_reg_ring.write_raw_only.
 ====  ==========================================  ========  ==============================  ==================================
 
 Release 1.4 review

@@ -4,19 +4,19 @@ Integration notes
 cmp_lane is one inline compression lane of a CXL memory expander, and the
 chip places four copies of it. It is a flat hard block in ASAP7, with a die
 of 267.786 x 179.280 um and a core of 263.466 x 174.960 um. It holds ten SRAM
-macros and 80,593 standard cells after routing in run R8, taps in and fill
-left out. It
-runs on core_clk at 1.0 GHz and makes mc_clk (500 MHz) and meta_clk
-(250 MHz) from it on the block. The host port faces west, the
+macros and 82,227 standard cells after routing in run R20, taps in and fill
+left out. It runs on core_clk at 1.0 GHz and makes mc_clk (500 MHz) and
+meta_clk (250 MHz) from it on the block. The host port faces west, the
 memory-controller port east and the metadata port north.
 
-The block is signed off at release 1.1, the base with spare cells and the
-metal-only ECO of section Metal-only ECO. Run R11, ``make signoff`` from a
-fresh clone, ended both full sign-off runs, the base's and the ECO's, in
-SIGNOFF PASS, and the views below come from the ECO's final database. Every
-figure below names its run. Pin spans and strap counts were read from run
-R11's ECO database with scripts/pins_and_straps.tcl; they are the same as
-release 1.0's (run R6).
+Release 1.5 holds three designs of one RTL, each laid out anew from an empty
+build folder: the base grade (run R20), the fast grade (run R23) and the
+compact derivative (run R22). All three are signed off at release 1.5: the
+full sign-off runs of R20, R22 and R23 ended in SIGNOFF PASS. The views of each design come
+from its run's final database. Every figure below names its run, and the
+sections before Fast speed grade describe the base grade. Pin spans and
+strap counts were read from each final database with
+scripts/pins_and_straps.tcl.
 
 Views
 -----
@@ -81,11 +81,11 @@ Pins
 
 Signal pins lie on M4 on the west and east edges and on M5 on the north and
 south edges. The data buses keep their bit order along the edge. The spans
-below are die coordinates from run R11's ECO database, and the LEF is the
+below are die coordinates from run R20's final database, and the LEF is the
 reference.
 
 =====  =====  ======================================  ====  ====================
-edge   layer  ports                                   pins  span in run R11, um
+edge   layer  ports                                   pins  span in run R20, um
 =====  =====  ======================================  ====  ====================
 west   M4     host write and read                     295   y 70.3 to 101.7
 east   M4     memory write and read, phase_mc         552   y 73.5 to 126.4
@@ -93,7 +93,9 @@ north  M5     metadata out and in, ring, phase_meta   150   x 182.6 to 199.8
 south  M5     clocks, resets, scan and test           25    x 125.9 to 134.7
 =====  =====  ======================================  ====  ====================
 
-The interface document lists every port with its function.
+Every grade keeps release 1.1's pin order on each edge, and ``make
+lef-pins-order`` holds each grade's hand-off LEF to it. The interface
+document lists every port with its function.
 
 Clocks
 ------
@@ -112,39 +114,38 @@ registers see the same edge as the block's.
 ========  ======  =======  ======  ================================
 clock     min ps  mean ps  max ps  insertion limit, ps
 ========  ======  =======  ======  ================================
-core_clk  206.5   255.9    279.0   350
-mc_clk    238.3   259.2    269.9   420, dividing gate included
-meta_clk  227.7   260.3    270.8   420, dividing gate included
+core_clk  213.4   252.9    281.5   350
+mc_clk    240.4   263.2    273.5   420, dividing gate included
+meta_clk  244.8   268.4    288.0   420, dividing gate included
 ========  ======  =======  ======  ================================
 
-The figures are those of run R8, the release run, from ``make clock-report``
-on the final database
-with its SPEF, at SS and without the OCV derates, over every register and
-SRAM clock pin of the domain (11,100 registers and 8 SRAMs on core_clk,
-1,469 registers on mc_clk, 602 registers and 2 SRAMs on meta_clk). They
-count from the clock mux input at the core_clk pin, so the chip's driver of
-the pin is left out. The limit on skew is 80 ps within each domain and on
-every path among core_clk, mc_clk and meta_clk.
+The figures are those of run R20 from ``make clock-report`` on the final
+database with its SPEF, at SS and without the OCV derates, over every
+register and SRAM clock pin of the domain (11,118 registers and 8 SRAMs on
+core_clk, 1,474 registers on mc_clk, 610 registers and 2 SRAMs on meta_clk).
+They count from the clock mux input at the core_clk pin, so the chip's
+driver of the pin is left out. The limit on skew is 80 ps within each domain
+and on every path among core_clk, mc_clk and meta_clk.
 
 =========  =========  =========  ================
 launch     capture    skew, ps   limit, ps
 =========  =========  =========  ================
-core_clk   core_clk   58.7       80
-core_clk   mc_clk     26.7       80
-core_clk   meta_clk   25.4       80
-mc_clk     core_clk   10.4       80
-mc_clk     mc_clk     10.8       80
-mc_clk     meta_clk   5.4        80
-meta_clk   core_clk   9.6        80
-meta_clk   meta_clk   30.1       80
+core_clk   core_clk   50.2       80
+core_clk   mc_clk     17.8       80
+core_clk   meta_clk   27.2       80
+mc_clk     core_clk   7.9        80
+mc_clk     mc_clk     13.2       80
+mc_clk     meta_clk   5.5        80
+meta_clk   core_clk   30.4       80
+meta_clk   meta_clk   20.9       80
 =========  =========  =========  ================
 
-runs/r8/clock_report.txt holds the report with the pins of each worst
-figure. The divider's rising edges were simulated in the same run
-(``make check-divider``): every meta_clk edge fell on an mc_clk edge and
-every mc_clk edge on a core_clk edge, with the first edges at E+2 and E+4 as
-below, and the check passed. Its bad case, a meta_clk enable decoded one
-count early, failed as it must.
+The clock report (build/flow/reports/clock_report.rpt) gives the pins of
+each worst figure. The divider's rising edges were simulated on the base
+grade's RTL in run R20's own checks (``make check-divider``): every meta_clk
+edge fell on an mc_clk edge and every mc_clk edge on a core_clk edge, with
+the first edges at E+2 and E+4 as below, and the check passed. Its bad case,
+a meta_clk enable decoded one count early, failed as it must.
 
 Divider and phase flags
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,8 +180,8 @@ block.
 
 scan_clk is used only in test. test_mode selects it at the core_clk and
 ring_clk muxes and opens both dividing gates and every other clock gate, so
-every register shifts on scan_clk. In run R8 sign-off measured a mean
-scan_clk arrival of 326 ps at the port registers at SS.
+every register shifts on scan_clk. In run R20 sign-off measured a mean
+scan_clk arrival of 325.7 ps at the port registers at SS.
 
 Resets
 ------
@@ -257,9 +258,9 @@ phase_mc, phase_meta                        core_clk  400 ps     600 ps     east
 every port in shift mode                    scan_clk  4,000 ps   6,000 ps   all
 ==========================================  ========  =========  =========  ===========
 
-In run R8 sign-off measured the mean clock arrival at the port registers at
-SS as 279.5 ps for core_clk, 282.3 ps for mc_clk, 282.8 ps for meta_clk and
-142.6 ps for ring_clk.
+In run R20 sign-off measured the mean clock arrival at the port registers
+at SS as 270.1 ps for core_clk, 280.1 ps for mc_clk, 285.0 ps for
+meta_clk and 141.6 ps for ring_clk.
 
 The block's constraints time every input as driven by a BUFx4_ASAP7_75t_R
 and every output into 10 fF. The Liberty models carry no driver, so the
@@ -290,7 +291,7 @@ Power
 
 The supply pins are the VDD and VSS straps on M8 (horizontal) and M9
 (vertical). They are 1.6 um wide, and each 21.6 um of the block holds one
-VDD and one VSS strap 0.8 um apart. In run R11 that gave 12 VDD and 13 VSS
+VDD and one VSS strap 0.8 um apart. In run R20 that gave 12 VDD and 13 VSS
 straps on M9 and 8 of each on M8. The chip routes across the block on M8 and
 M9 in the rest of each 21.6 um, keeping the wide-metal spacing to the straps.
 
@@ -313,12 +314,12 @@ chip grid above the block may use only what the block leaves.
 ====  =========  ========  ================================
 rail  drop       limit     left to the levels above
 ====  =========  ========  ================================
-VDD   1.12%      2%        0.88%
-VSS   1.64%      2%        0.36%
+VDD   1.19%      2%        0.81%
+VSS   1.11%      2%        0.89%
 ====  =========  ========  ================================
 
-These are run R8's sign-off figures (7.86 mV on VDD, 11.5 mV on VSS),
-static, at TT with the 90.2 mW of the workload run, 58.3 mW of it in the
+These are run R20's sign-off figures (8.31 mV on VDD, 7.78 mV on VSS),
+static, at TT with the 90.4 mW of the workload run, 58.3 mW of it in the
 SRAMs. They assume an ideal supply at every M9 strap, so the chip must
 connect every one of them.
 
@@ -330,81 +331,82 @@ Each chain stays within one clock domain, so none needs a lock-up latch, and
 no chain ends on the first stage of a synchronizer.
 
 =====  ========  ================
-chain  domain    registers, R8
+chain  domain    registers, R20
 =====  ========  ================
-0      core_clk  2,220
-1      core_clk  2,220
-2      core_clk  2,220
-3      core_clk  2,220
-4      core_clk  2,220
-5      mc_clk    1,469
-6      meta_clk  602
-7      ring_clk  180
-total            13,351
+0      core_clk  2,223
+1      core_clk  2,224
+2      core_clk  2,223
+3      core_clk  2,224
+4      core_clk  2,224
+5      mc_clk    1,474
+6      meta_clk  610
+7      ring_clk  189
+total            13,391
 =====  ========  ================
 
-The scan flops have an inverted output only, so a chain with an odd number of
-registers (chain 5 in run R8) delivers its scan_in inverted at scan_out. Each
-scan_out is driven by the last register of its chain in every mode, so it
-toggles in functional operation as well.
+Each chain ends on registers chosen by name (SCAN_FIXED_ENDS), so the ends
+do not follow the placement. In every grade chain 7 ends on
+u_reg_ring.write_raw_only, which the sign-off configuration names in a
+crossing entry. The scan flops have an inverted output only, so a chain with
+an odd number of registers (chains 0 and 2 in run R20) delivers its scan_in
+inverted at scan_out. Each scan_out is driven by the last register of its
+chain in every mode, so it toggles in functional operation as well.
 
 Shifting needs test_mode and scan_en high and scan_clk at up to 100 MHz.
-The longest chain needs 2,220 shifts in run R8, which is 22.2 us at 100 MHz.
-The shift mode SDC holds test_mode and scan_en at 1 and times every input and
-output with 4,000 ps outside the block on scan_clk, with 300 ps of setup
-uncertainty and 8 ps of hold uncertainty. The func mode SDC holds test_mode
-and scan_en at 0, so the chip must keep them low in functional operation.
+The longest chain needs 2,224 shifts in run R20, which is 22.2 us at
+100 MHz. The shift mode SDC holds test_mode and scan_en at 1 and times every
+input and output with 4,000 ps outside the block on scan_clk, with 300 ps of
+setup uncertainty and 8 ps of hold uncertainty. The func mode SDC holds
+test_mode and scan_en at 0, so the chip must keep them low in functional
+operation.
 
-In run R8 ``make check-scan`` traced all eight chains on the final database
-and shifted each one in a gate-level simulation of its shift path.
+In run R20 ``make check-scan`` traced all eight chains on the final
+database and shifted each one in a gate-level simulation of its shift path.
+Its bad case, chain 3 with one register bypassed, failed as it must.
 
 Metal-only ECO
 --------------
 
-Release 1.1 is the base (release 1.0's RTL with spare cells, see the
-specification, Spare cells) plus one metal-only ECO, CTRL.raw_only and ID
-0x434D0002 (interface, Register ring). The base's cells, their places and
-fill are unchanged; only wires and vias differ, and sign-off's frozen check
-holds the ECO database to the base's (run R11: 0 cells added, removed, resized or moved, no change to ports, pin
-order, outline or base layers, 142 nets rerouted).
+Every grade carries the spare cells of the specification (Spare cells), and
+in release 1.5 none of them is used. Run R20's final database holds 66
+islands with 792 gates (66 each of AND2, AO22, AOI21, AOI22, BUF, NAND2,
+NOR2, OAI21, OR2 and TIEHI, and 132 INV), all with open outputs, and 34 spare
+registers (16 on core_clk, 4 on mc_clk, 8 on meta_clk and 6 on ring_clk).
 
-The next metal ECO is made the same way:
+CTRL.raw_only and ID 0x434D0002 (interface, Register ring) came in release
+1.1 as a metal-only ECO on these cells. Every grade now synthesizes them as
+ordinary logic from rtl/ with eco/rtl, so the base grade's views come from
+its own final database with no ECO on it. The metal-only ECO flow is not in
+this commit's Makefile. Its scripts, its patches (eco/rtl.patch and
+eco/tb.patch), its design file (eco/design.json) and its sign-off
+configuration (signoff/cmp_lane_eco.toml) stay in the tree, and they run at
+commit 7c7f5c1, where ``make final`` and then ``make eco-final`` rebuild
+release 1.1's base and its ECO.
 
-- Copy each RTL file to change into eco/rtl, edit the copy and write
-  eco/rtl.patch (``diff -u`` against rtl/, as in the repository); do the
-  same for the bench in eco/tb and eco/tb.patch. ``make`` applies the
-  patches to copies and fails if a copy differs from eco/.
-- Derive the patch from the base's routed database, with the cumulative ECO
-  RTL (release 1.1's change and the new one), never from release 1.1's
-  database: the derivation sets spare registers aside by name, so on the
-  ECO database it would take the five that release 1.1 uses for new ones.
-- Give the new ECO's nets a prefix of their own (ECO_PREFIX).
-- ``make eco-final`` synthesizes, derives (flow/eco_patch.py), maps onto
-  the spare types (flow/eco_map.tcl), places and routes (flow/eco_route.tcl),
-  streams the GDS and writes the slack of every pin the patch connects,
-  base against ECO (build/eco/reports/eco_slack.rpt).
-- Sign off with signoff/cmp_lane_eco.toml: its [frozen] table starts from
-  the base's database and its goals bound cells added, removed and moved at
-  0. List any new clock-domain crossing there.
+A metal ECO on release 1.5's base grade would take the following:
 
-The islands were sized for one gate of each type within about 20 um, and
-the patch of release 1.1 took its gates from many islands. What is left
-after release 1.1 (run R11):
-
-57 AND2, 66 AO22, 61 AOI21, 64 AOI22, 66 BUF, 127 INV, 62 NAND2, 57 NOR2,
-56 OAI21 and 57 OR2 gates, and 14 core_clk, 4 mc_clk, 8 meta_clk and 3
-ring_clk registers (runs/r11/eco_patch.txt).
+- Bring back the metal-only ECO targets of 7c7f5c1's Makefile (eco-patch,
+  eco-final and the slack report). Their base RTL becomes the files of
+  design.json, and the change becomes a new patch against those files,
+  because they already carry release 1.1's change.
+- Derive the patch from run R20's routed database and give the new nets a
+  prefix of their own (ECO_PREFIX). The islands were sized for one gate of
+  each type within about 20 um.
+- Sign off with a configuration like signoff/cmp_lane_eco.toml, whose
+  [frozen] table starts from the base's final database and whose goals hold
+  cells added, removed and moved at 0. List any new clock-domain crossing
+  there.
 
 Fast speed grade
 ----------------
 
-Release 1.2 added a fast grade of the block, core_clk at 900 ps (1.11 GHz),
-with release 1.1's function, and release 1.3 replaces it with a grade of
-lower power. Its LEF has the same outline and the same 1,024 pins, each on
-the same layer and rectangle and in the same order, as release 1.1's ECO
-database (``make GRADE=fast lef-pins`` on run R17's hand-off LEF against run
-R11's, rebuilt), so either grade drops into the same place. The views come
-from run R17's database into ``build/fast/handoff/`` (``make GRADE=fast
+The fast grade runs core_clk at 900 ps (1.11 GHz) with the base grade's
+function. Its LEF has the same outline and the same 1,024 pins, each on the
+same layer and rectangle and in the same order, as the base grade's, so
+either grade drops into the same place (R21's hand-off LEF against R20's
+with scripts/lef_pins.py, the check of ``make lef-pins``; R23 keeps R21's
+outline and pins). The views come
+from run R23's database into ``build/fast/handoff/`` (``make GRADE=fast
 handoff``), with the grade's own SDC per mode.
 
 ==========================================  ========  =========  =========
@@ -421,61 +423,61 @@ phase_mc, phase_meta                        core_clk  360 ps     540 ps
 
 mc_clk and meta_clk are divided on the block as in the base grade (1.8 and
 3.6 ns), and ring_clk and scan_clk stay at 10 ns. Setup uncertainty is 27,
-54 and 108 ps, hold uncertainty 8 ps. In run R17's sign-off run the mean
-clock arrival at the port registers at SS was 276.0 ps for core_clk,
-277.0 ps for mc_clk and 271.4 ps for meta_clk, and the latest register clock
-pins were at 293.9 ps (core_clk), 271.9 ps (mc_clk) and 275.1 ps (meta_clk)
-in the clock report.
+54 and 108 ps, hold uncertainty 8 ps. In R23's sign-off run the mean
+clock arrival at the port registers at SS was 267.9 ps for core_clk,
+284.7 ps for mc_clk and 256.3 ps for meta_clk. R23's clock report gives the
+latest register clock pins at 276.1 ps (core_clk), 277.7 ps (mc_clk) and
+262.1 ps (meta_clk), with 55.0 ps of skew at worst.
 
 Each SRAM's clock is gated by its chip enable inside its wrapper, so a
 macro is clocked only in cycles with ce high. These ten gates are not opened
-by test_mode or scan_en: in every mode a macro sees an edge only when its ce
-is high. No scan register lies behind them, and the ports and their timing
-do not change. Run R17's sign-off figures at TT on test=workload: 83.5 mW
-(release 1.1: 90.4 mW at 1,000 ps; release 1.2: 100.1 mW), 48.6 mW of it in
-the SRAMs, 37.8 mW of which is the specification's fixed macro power,
-leakage 1.377 mW. Power that follows the workload now follows the SRAMs'
-ce duty too, so a lane that reads and writes more often draws more than
-these figures. The static IR drop:
+by test_mode or scan_en, and in every mode a macro sees an edge only when its
+ce is high. No scan register lies behind them, and the ports and their
+timing do not change. Run R23's sign-off figures at TT on test=workload are
+83.6 mW, 48.6 mW of it in the SRAMs, 37.8 mW of which is the specification's
+fixed macro power, and 1.379 mW of leakage. Power that follows the workload
+also follows the SRAMs' ce duty, so a lane that reads and writes more often
+draws more than these figures. The static IR drop:
 
 ====  =========  ========  ================================
 rail  drop       limit     left to the levels above
 ====  =========  ========  ================================
-VDD   1.42%      2%        0.58%
-VSS   1.82%      2%        0.18%
+VDD   1.45%      2%        0.55%
+VSS   1.20%      2%        0.80%
 ====  =========  ========  ================================
 
 The chip grid above the fast grade's M8 and M9 pins may therefore drop only
-0.18% on VSS. Hold is +8.6 ps at worst in sign-off (FF, both modes), and
-the hand-off SDC and Liberty read back the same +8.6 ps. The hand-off SDC
-of each mode serves both corners, so each port's delays are referenced to
-one register clock pin per clock, the register nearest the domain's mean
-clock arrival at SS and at FF at once. Sign-off picks that register for
-each corner, so a port path in the views can differ from sign-off by that
-register's distance from the mean at a corner. On run R14's database this
-was at most 0.6 ps on any endpoint.
+0.55% on VDD. Hold is +8.5 ps at worst in sign-off, at FF in both modes. In
+run R23 every worst figure of ``make GRADE=fast handoff-readback`` came within
+0.4 ps of sign-off's.
+
+Run R21, the fast grade's first layout of release 1.5, failed sign-off on
+one memory read input by 1.1 ps of hold at FF in shift mode, which the ECO
+stage had timed against a later port reference register. Run R23 took R21's
+routed database through the corrected ECO stage (record "Reset repairs").
 
 Compact derivative
 ------------------
 
-Release 1.4 is the block on a smaller die for the expander's cost-down part:
-release 1.1's function, clocks, port budgets and limits, with release 1.3's
-gated SRAM wrappers, at 1.0 GHz. Its views come from run R19's database into
-``build/compact/handoff/`` (``make GRADE=compact handoff``), with the base
-grade's SDC per mode. The port budgets, clocks, resets, scan chains and
-ring are those of the sections above.
+The compact derivative is the block on a smaller die for the expander's
+cost-down part. It has the base grade's function, clocks, port budgets and
+limits, with the fast grade's gated SRAM wrappers, at 1.0 GHz. Its views
+come from run R22's database into ``build/compact/handoff/`` (``make
+GRADE=compact handoff``), with the base grade's SDC per mode. The port
+budgets, clocks, resets, scan chains and ring are those of the sections
+above.
 
-The die is 246.024 x 164.160 um (40,387 um2) with release 1.1's 2.16 um core
-margin, so the block's outline changes and the chip's slot must take the new
-LEF. Every one of the 1,022 signal pins is on the edge and layer where
-release 1.1 has it, in the same order along the edge and at the same spacing
-from its neighbours, so a neighbour's routing keeps its order and only the
-positions move (``make GRADE=compact lef-pins-order`` against release 1.1's
-LEF). The spans are R19's hand-off LEF, pin centres along the edge from the
-die's south-west corner:
+The die is 246.024 x 164.160 um (40,387 um2) with the base grade's 2.16 um
+core margin, so the block's outline changes and the chip's slot must take
+the new LEF. Every one of the 1,022 signal pins is on the edge and layer
+where the base grade has it, in release 1.1's order along the edge and at
+the same spacing from its neighbours, so a neighbour's routing keeps its
+order and only the positions move (``make GRADE=compact lef-pins-order``).
+The spans are R22's hand-off LEF, pin centres along the edge from the die's
+south-west corner:
 
 =====  =====  ====  ===============  =================  ====================  =========
-edge   layer  pins  first pin        last pin           span in run R19, um   pitch, um
+edge   layer  pins  first pin        last pin           span in run R22, um   pitch, um
 =====  =====  ====  ===============  =================  ====================  =========
 west   M4     295   host_rd_data[0]  host_wr_data[127]  y 66.396 to 97.788    0.096
 east   M4     552   mc_rd_last       mc_rd_data[255]    y 55.644 to 108.540   0.096
@@ -483,30 +485,31 @@ north  M5     150   meta_in_valid    meta_in_data[63]   x 176.460 to 193.740  0.
 south  M5     25    scan_in[0]       scan_out[5]        x 115.020 to 123.756  0.096
 =====  =====  ====  ===============  =================  ====================  =========
 
-The pitch is the common one, and each edge keeps release 1.1's few wider
-gaps between groups (one of 3.264 um on the west edge and one of 6.528 um on
-the south edge). The power grid keeps release 1.1's layers, widths and
-pitches, with the M8 and M9 straps as the supply pins (11 VDD and 12 VSS
-straps on M9), and one more M7 pair up the centre channel over the core_clk
-root.
+The pitch is the common one, and each edge keeps the base grade's few wider
+gaps between groups (3.264 um on the west edge, 3.072 um on the north edge
+and 6.528 um on the south edge). The power grid keeps the base grade's
+layers, widths and pitches, with the M8 and M9 straps as the supply pins (in
+run R22, 11 VDD and 12 VSS straps on M9 and 8 of each on M8), and one more
+M7 pair up the centre channel over the core_clk root.
 
-In run R19's sign-off the mean clock arrival at the port registers at SS was
-270.1 ps for core_clk, 281.7 ps for mc_clk and 284.9 ps for meta_clk, and the
-latest register clock pins were at 281.8 ps (core_clk), 273.9 ps (mc_clk)
-and 282.4 ps (meta_clk) in the clock report, with 49.5 ps of skew at worst.
-Its figures at TT on test=workload are 76.0 mW, 44.1 mW of it in the SRAMs,
+In run R22's sign-off the mean clock arrival at the port registers at SS was
+281.2 ps for core_clk, 288.5 ps for mc_clk and 261.0 ps for meta_clk. R22's
+clock report gives the latest register clock pins at 294.2 ps (core_clk),
+282.1 ps (mc_clk) and 266.2 ps (meta_clk), with 55.2 ps of skew at worst.
+Its figures at TT on test=workload are 75.8 mW, 44.1 mW of it in the SRAMs,
 34.0 mW of which is the specification's fixed macro power, and 1.374 mW of
 leakage. The static IR drop:
 
 ====  =========  ========  ================================
 rail  drop       limit     left to the levels above
 ====  =========  ========  ================================
-VDD   1.38%      2%        0.62%
-VSS   1.08%      2%        0.92%
+VDD   1.42%      2%        0.58%
+VSS   1.16%      2%        0.84%
 ====  =========  ========  ================================
 
-Hold is +7.8 ps at worst in sign-off (FF, both modes), and the hand-off SDC
-and Liberty read back the same +7.8 ps.
+In sign-off, hold is +4.8 ps at worst in func mode and +0.1 ps in shift
+mode, both at FF, the latter from scan_in[3] into an SI pin. The hand-off
+SDC and Liberty read back +4.2 ps and +0.2 ps.
 
 Estimates and open items
 ------------------------
@@ -519,34 +522,31 @@ Estimates and open items
   is registered next to its pins.
 - The kit has no sign-off deck, so sign-off runs the flow's KLayout deck,
   and on a die of this size it checks a fifth of the windows of 10 um, drawn
-  with a weight on signal wires. Release 1.0's database was checked on 249
-  of its 486 windows by seven draws (run R8's and six more seeds), with 0
-  markers; 237 windows, 133 of them on an SRAM, were never drawn
-  (runs/r8/drc_draws.txt). Markers in the rules that stock blocks break too
-  are not judged (17 or 18 rules, about 47,000 markers a draw).
-  Release 1.1's ECO database was checked by three draws (run R11's
-  sign-off draw and seeds 1 and 2), 98 windows each, with 0 markers; its
-  window files could not be placed on the die's grid, so the distinct
-  windows are not counted (runs/r11/drc_draws.txt).
-- LVS was clean in run R8 without device extraction, because the kit has no
-  device deck. Sign-off held each cell's layout to its library's and traced
-  the GDS's metal and vias to every cell pin. The SRAMs are black boxes with
-  their LEF pins in both DRC and LVS.
-- Hold is met in both modes at every corner in run R8, and thinnest at FF
-  (+1.0 ps) on scan shift paths into SI pins.
-- The hand-off SDC refers each port budget to the register chosen at the
-  slow corner, and sign-off chooses it again at each corner. Read back at
-  FF, func-mode setup came out 228.4 ps against sign-off's 233.3 ps; hold
-  and the SS figures agreed.
-- A metal ECO on the final database goes through the flow's ECO stage.
-  Its detailed route once stopped with DRT-1231 on scan pins of untouched
-  flops: the router had cut a wire on a grid line inside a pin whose access
-  points all lay on the line's other side. The stage now routes such nets
-  again with every round. A round on run R5's database routed to 0
-  violations, and one on run R8's (trial E7: a buffer for a slew miss, 75
-  nets routed) routed to 0 and passed the full sign-off run (record
-  "Closure run", section "DRT-1231: the cause"). A cut that the round's own
-  passes make inside a pin is not prevented within that route. Slew and capacitance misses are mended by a Vt swap of the driver,
-  which needs no route.
+  with a weight on signal wires. Runs R20 and R23 drew 98 of 486 windows
+  and run R22 85 of 425, each with 0 markers. Markers in the rules that
+  stock blocks break too are not judged (18 or 19 rules, about 40,000 to
+  47,000 markers a draw).
+- LVS was clean in runs R20, R22 and R23 without device extraction, because
+  the kit has no device deck. Sign-off held each cell's layout to its
+  library's and traced the GDS's metal and vias to every cell pin. The SRAMs
+  are black boxes with their LEF pins in both DRC and LVS.
+- Hold is met in both modes at every corner in run R20, and thinnest at FF
+  (+8.1 ps in both modes) on a scan shift path into an SI pin.
+- The hand-off SDC of each mode serves both corners, so each port's delays
+  are referenced to one register clock pin per clock, the register nearest
+  the domain's mean clock arrival at SS and at FF at once. Sign-off picks
+  that register for each corner, so a port path in the views can differ
+  from sign-off by that register's distance from the mean at a corner. In
+  run R20 every worst setup and hold figure of ``make handoff-readback``, in
+  both modes and at both corners, came within 0.2 ps of sign-off's.
+- The flow's ECO stage repairs hold, slew and capacitance on the routed
+  database and routes the changed nets again. Its detailed route once
+  stopped with DRT-1231 on scan pins of untouched flops, because the router
+  had cut a wire on a grid line inside a pin whose access points all lay on
+  the line's other side (record "Closure run", section "DRT-1231: the
+  cause"). Every round therefore routes again each net with a pin across a
+  worker edge. A cut that the round's own passes make inside a pin is not
+  prevented within that route. Slew and capacitance misses are mended by a
+  Vt swap of the driver, which needs no route.
 - No capture mode is constrained or simulated. The two SDCs are func and
   shift.

@@ -314,9 +314,10 @@ Raw-only lines
 ~~~~~~~~~~~~~~
 
 CTRL.raw_only (interface, Register ring) stores every line raw while it is
-set. It was added in release 1.1 as a metal-only ECO on spare cells (see
+set. Its RTL (eco/rtl) was written for a metal-only ECO on spare cells (see
 Spare cells), so it is placed where it needs the fewest gates and no path
-with little slack. The core domain's copy is a register on the ring's core
+with little slack, and every grade now synthesizes it as ordinary logic.
+The core domain's copy is a register on the ring's core
 handshake, reset by por_rst_n alone. The packer takes it into a register of
 its own with the line's first beat in P1. It is ORed with the registered
 size decision where the line is committed to its queue entry, and it is the
@@ -672,10 +673,9 @@ Speed grades
 
 The block has two speed grades with the same function, outline, pins, macros,
 power grid, spare cells and scan chains, so that either drops into the same
-place on the chip. The fast grade carries release 1.1's function (rtl/ with
-the three files of eco/rtl), synthesized as ordinary logic, so raw_only and
-ID 0x434D0002 are no ECO there. Its SRAM wrappers gate the macros' clocks
-(Power of the fast grade).
+place on the chip. Both are built from rtl/ with the three files of
+eco/rtl. The fast grade's SRAM wrappers gate the macros' clocks (Power of
+the fast grade).
 
 ===============================  ============  ============
 figure                           base          fast
@@ -1067,16 +1067,16 @@ RTL and scan chains
 The compact reads the fast grade's file list, rtl/ with the three files of
 eco/rtl and the gated SRAM wrappers of fast/rtl (Power of the fast grade).
 Without the gates the same function draws 90.4 mW at 1.0 GHz (R15), the
-limit itself. rtl/ does not change, and release 1.3's bench, equivalence
-and four-state checks read the same RTL. The compact's sign-off runs the
-locked bench's twelve runs on it unchanged.
+limit itself. The bench, equivalence and four-state checks read the same
+RTL as in the fast grade, and the compact's sign-off runs the bench's twelve
+runs on it.
 
 The eight chains end on registers chosen by name. A domain's chains end on
 its registers that come last in name order, leaving out names from
 synthesis and synchronizer first stages. The sign-off configuration names
-the register behind scan_out[7] in a crossing entry, and in R14 and R17 that register
-followed the placement (frame_write, then ring_out[5]). Chosen by name, it
-is u_reg_ring.write_raw_only for every placement of the compact.
+the register behind scan_out[7] in a crossing entry. Chosen by name, it is
+u_reg_ring.write_raw_only for every placement, and the base and fast grades
+end their chains the same way.
 
 Test
 ----

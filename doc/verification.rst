@@ -11,9 +11,11 @@ tests are ``tests/test_model.py``.
 Bench runs
 ----------
 
-Each run is named by its plusargs. All twelve pass on the RTL, in 1.5 s of
-simulation together by the check's figure rtl_simulation_s, against 40 s
-(``signoff run signoff/cmp_lane.toml --only design,bench`` at 324ae99).
+One bench serves the base grade, the fast grade and the compact derivative.
+Each run is named by its plusargs. All twelve pass on each design's RTL, in
+2.4 s (base), 3.3 s (fast) and 3.2 s (compact) of simulation together by the
+check's figure rtl_simulation_s, against 40 s (``signoff run --only bench``
+on each configuration at 508fcf6).
 
 ===================  ==========================================================
 run                  what it covers
@@ -31,13 +33,22 @@ test=install         install with the write path held and intake held between
                      requests, install in mid-traffic with its stall lengths
 test=core_reset      core reset in mid-traffic, during the encode copy fill, and
                      between the beats of a read line; LIVE0, LIVE1 and
-                     FREE_ERRORS read over the ring during a 2 us core reset
-test=mc_reset        mc reset in mid-traffic, lines cut between beats, records and
-                     lines one for one
-test=meta_reset      meta reset as a free is counted, with a record held in the
-                     queue, during steps 1 to 3 and during steps 4 to 6 of an
-                     install; metadata ports closed at the two meta_clk edges
-                     that a release takes through the synchronizer
+                     FREE_ERRORS read over the ring during a 2 us core reset;
+                     FRAME_ERRORS and STATUS read during held core resets; a
+                     host that holds a write beat valid or read ready high
+                     through a core reset
+test=mc_reset        one-beat lines with mc resets at four delays after a taken
+                     beat, only the line on the port dropped; mc reset in
+                     mid-traffic, lines cut between beats, records and lines
+                     one for one
+test=meta_reset      free events offered around meta resets at each meta_clk
+                     phase, with LIVE0 checked; records held in the queue with
+                     meta_out_ready high through a meta reset; FREE_ERRORS read
+                     during held meta resets; meta reset as a free is counted,
+                     with a record held in the queue, during steps 1 to 3 and
+                     during steps 4 to 6 of an install; metadata ports closed at
+                     the two meta_clk edges that a release takes through the
+                     synchronizer
 test=ring_reset_por  ring reset, power-on reset in mid-traffic, reset order
 test=backpressure    random valid and ready on every port, with an install
 test=poison          invalid slot, unknown version, more than 512 bits, wrong beat
@@ -49,34 +60,92 @@ test=ring            every register, frames for other lanes, back-to-back frames
 ===================  ==========================================================
 
 Every run also checks, every cycle, the phase outputs against each other,
-the reset order, closed ports in reset and stable data under valid.
+the reset order, stable data under valid, and closed ports from the edge
+where the reset behind them acts (the third edge of the domain with the pin
+low) until it is released. The encode latency is counted from the core_clk
+edge that takes a line's first host beat to the mc_clk edge at which its
+first memory write beat is taken.
 
 =================================  ========  ======
 figure                             measured  limit
 =================================  ========  ======
 wr_cycles_per_line                 4.000     4
 rd_cycles_per_line                 4.000     4
-enc_latency_cycles                 13        14
+enc_latency_cycles                 14        14
 dec_latency_cycles                 8         10
 install host intake hold (cycles)  166       none
 install memory read hold (cycles)  146       none
 =================================  ========  ======
 
+Reset checks
+------------
+
+Each check below fails on the RTL of 7c7f5c1 (host_if, mc_if, meta_if and
+reg_ring taken from that commit into the current design) and passes on the
+current RTL of all three designs. Each old file, put alone into the current
+RTL, makes its own check fail.
+
+=========================  ===============  ================================================
+case                       run              message on the RTL of 7c7f5c1
+=========================  ===============  ================================================
+line behind the head of    test=mc_reset    line 0016 on the memory port, expected line 0015
+write staging at an mc
+reset
+free event at the edge     test=meta_reset  meta_out_valid 0 meta_in_ready 1 at meta_clk edge
+where a meta reset acts                     3 of a meta_clk domain reset, then LIVE0 reads
+                                            0x15 against 0x10
+record at the edge where   test=meta_reset  meta_out_valid 1 meta_in_ready 1 at meta_clk edge
+a meta reset acts                           3 of a meta_clk domain reset
+host write beat at the     test=core_reset  host_wr_ready 1 host_rd_valid 0 at core_clk edge 3
+edge where a core reset                     of a core_clk domain reset
+acts
+host read beat at that     test=core_reset  host_wr_ready 1 host_rd_valid 1 at core_clk edge 3
+edge                                        of a core_clk domain reset
+FRAME_ERRORS during a      test=core_reset  register 7 reads 00000000, expected 0000000c, 400
+held core reset                             ns into the reset
+FREE_ERRORS during a held  test=meta_reset  register 6 reads 00000000, expected 00000002, 400
+meta reset                                  ns into the reset
+=========================  ===============  ================================================
+
+The first case writes 16 one-beat lines, one every 4 core cycles, and lowers
+mc_rst_n 1, 2, 3 and 4 core cycles after the edge that took the fourth,
+with the controller's ready low from the assertion and the reset held 3 to 7
+mc_clk edges. The line on the port at the last mc_clk edge before the reset
+acts must never reach memory, and every other line must arrive in order. The
+free event case runs 32 trials, a meta reset at each of the four meta_clk
+phases with one event offered 1 to 8 core cycles after the pin and held
+until taken. The snapshot cases place each held reset at a point of its own
+in the handshake round, on a 20 ns grid on which every clock repeats, since
+at random phases some seeds missed the fault. The grid was measured at the
+base grade's 1.0 ns, so at the fast grade's 0.9 ns only the pass on the
+current RTL is shown. For the ports closed at the acting edge, only the free
+event and the record of the first case change data that the bench sees; the
+others are seen by the per-edge port check.
+
+One check fails and stays out of the sign-off runs:
+``+test=core_reset +read_stop`` requires mc_rd_ready low at every mc_clk edge
+from the edge where a core reset acts. mc_if reads the synchronized core reset
+at its own mc_clk edges, so mc_rd_ready stays high at the first mc_clk edge
+at or after that edge (7 of 8 resets of the run, on the old RTL and the
+current one alike). The specification's Resets section gives the cause, and
+the interface states the behaviour.
+
 Mutants and coverage
 --------------------
 
-The figures below were taken at 324ae99, the last bench change, with
-``signoff run signoff/cmp_lane.toml --only coverage,mutants`` (coverage and
-the default draw) and ``signoff run signoff/cmp_lane.toml --only mutants
---seed 2`` (a second draw).
+The default draw's figures below are from run R20's sign-off run on the base
+grade at 508fcf6 (runs/r20/signoff.txt); run R22 drew the same mutants,
+with the same result, and run R23 on the fast grade the same draw with 19 of 20 caught in control logic. The seed-2 draw (``signoff run
+signoff/cmp_lane.toml --only mutants --seed 2``) was last run at 324ae99, on
+release 1.0's RTL and bench, and not on release 1.5.
 
 =========================  ==============  ==============  =====
 figure                     default draw    seed 2          bar
 =========================  ==============  ==============  =====
 mutants, all modules       28 of 30        27 of 30        26
 mutants, control logic     18 of 20        18 of 20        14
-lines                      1,035 of 1,036                  90%
-branches                   452 of 455                      90%
+lines                      1,056 of 1,057                  90%
+branches                   460 of 463                      90%
 =========================  ==============  ==============  =====
 
 Before those bench changes, at a5692cc, the default draw gave the same
@@ -94,11 +163,12 @@ caught.
   reset.
 
 The survivors below cannot change any port under inputs the interface
-allows, by the following reasoning. They stand as listed weaknesses. For
-each of them a copy of the bench that prints every output port at every
-core_clk edge gave the same trace with and without the mutant over the
-twelve runs. The one exception is ``reg_ring.sv:239``, whose newer status
-ends a status poll in test=meta_reset earlier.
+allows, by the following reasoning. They stand as listed weaknesses. At
+324ae99, for each of them a copy of the bench that prints every output port
+at every core_clk edge gave the same trace with and without the mutant over
+the twelve runs, the one exception being ``reg_ring.sv:239``, whose newer
+status ended a status poll in test=meta_reset earlier. That comparison was
+not repeated on release 1.5.
 
 Default draw:
 
@@ -116,8 +186,9 @@ Default draw:
   to 6 restarts the stream under the held freeze, which test=meta_reset now
   does. The mutant then holds row 0 where the design holds row 1, but no row
   is taken outside step 3, and the stream is cleared when the freeze falls.
-- ``reg_ring.sv:239``, core_ack inverted. The status snapshot is taken a few
-  core cycles later, which the interface's "at most 1 us old" allows.
+- ``eco/rtl/reg_ring.sv:260`` (``reg_ring.sv:239`` at 324ae99), core_ack
+  inverted in the core_clk snapshot's enable. The status snapshot is taken a
+  few core cycles later, which the interface's "at most 1 us old" allows.
 
 Seed 2:
 
@@ -151,13 +222,13 @@ Seed 2:
   next cycle either way and reads only the first beat, since the fields of
   words 0 to 3 end below bit 256, and a cut marker still poisons that group.
 
-Release 1.1 bench
------------------
+CTRL.raw_only
+-------------
 
-The ECO bench (``eco/tb/cmp_lane_tb.sv``) is the base bench with
-``eco/tb.patch`` applied. It expects ID 0x434D0002 wherever the base bench
-reads ID, and it adds a raw_only phase at the end of test=ring, the run that
-already covers CTRL. The twelve runs of ``eco/design.json`` are unchanged.
+The bench expects ID 0x434D0002, and a raw_only phase at the end of
+test=ring, the run that already covers CTRL, checks the forced raw lines.
+The phase came with release 1.1's metal-only ECO, whose bench was release
+1.0's with ``eco/tb.patch`` applied.
 
 During the phase the host writes one-beat lines back to back, each with at
 most six nonzero words, so that every one of them is stored compressed while
@@ -217,17 +288,18 @@ worst of the three.
 figure (test=ring)                 measured  limit
 =================================  ========  ======
 raw_only_wr_cycles_per_line        4.000     4
-raw_only_enc_latency_cycles        13        14
+raw_only_enc_latency_cycles        14        14
 lines written in the phase         4,621     none
 forced raw lines among them        2,429     none
 =================================  ========  ======
 
-``signoff run signoff/cmp_lane_eco.toml --only lock,design,bench`` passes all
-twelve runs on the ECO RTL. The runs take 2.5 s together, of which test=ring
-takes 0.65 s for 100 us of simulated time (33 us before the phase).
-
-Each fault below was planted in a copy of ``eco/rtl`` outside the
-repository, and the twelve runs were repeated on it.
+The line counts are release 1.1's, and the latency is counted as above, in
+the sign-off runs of release 1.5. At release 1.1, ``signoff run
+signoff/cmp_lane_eco.toml --only lock,design,bench`` passed all twelve runs
+on the ECO RTL in 2.5 s together, of which test=ring took 0.65 s for 100 us
+of simulated time (33 us before the phase). Each fault below was then planted
+in a copy of ``eco/rtl`` outside the repository, and the twelve runs were
+repeated on it.
 
 =================================  ================  ==========================================
 fault                              failing runs      first message
@@ -253,14 +325,14 @@ The last fault is the behaviour that the release 1.1 review (design review,
 S7) removed: a core reset that clears the core copy let lines after a short
 core reset be compressed while CTRL.raw_only read 1.
 
-``signoff run signoff/cmp_lane_eco.toml --only coverage,mutants`` on the ECO
-bench gave:
+At release 1.1, ``signoff run signoff/cmp_lane_eco.toml --only
+coverage,mutants`` on the ECO bench gave:
 
 - lines 99.9% (1,045 of 1,046) and branches 99.1% (453 of 457), against 90%;
 - mutants over all modules 28 of 30 caught, in control logic 18 of 20.
 
-The survivors are the four of the base listed above, with
-``reg_ring.sv:239`` now at line 249 of ``eco/rtl/reg_ring.sv``. The draw put
+The survivors were the four of release 1.0 listed above, with
+``reg_ring.sv:239`` at line 249 of ``eco/rtl/reg_ring.sv``. The draw put
 no mutant in the lines that the ECO changes, so the planted faults above stand
 for those lines.
 
@@ -274,20 +346,15 @@ first handshake round to bring CTRL's reset value.
 Fast grade
 ----------
 
-The fast grade's RTL is release 1.1's with the SRAM wrappers of fast/rtl,
-which gate each macro's clock by its chip enable. ``signoff run
-signoff/cmp_lane_fast.toml --only lock,design,bench,coverage,mutants`` on
-the RTL of commit d8984bf, before its first layout run, gave
-(runs/fast/function_gated_rtl.txt):
+The fast grade's RTL is the base grade's with the SRAM wrappers of fast/rtl,
+which gate each macro's clock by its chip enable. In run R23's sign-off on
+signoff/cmp_lane_fast.toml the bench passed all twelve runs at a 0.9 ns core_clk with
+the same throughput, latency and install figures as the base grade's,
+coverage was 99.9% of lines and 99.4% of branches, and the mutants were 28
+of 30 caught over all modules and 19 of 20 in control logic
+(runs/r23/signoff.txt).
 
-- all twelve bench runs passing, with the same throughput, latency and
-  install figures as release 1.1's ECO bench;
-- lines 99.9% (1,048 of 1,049) and branches 99.3% (457 of 460);
-- mutants over all modules 28 of 30 caught, in control logic 19 of 20.
-
-The survivors are ``dict_install.sv:250``, ``enc_lane.sv:117`` and
-``sampler.sv:135`` from the list above. The draw put no mutant in the
-wrappers. The bench is two-state, so the macro model's unknown output after
+The draw put no mutant in the wrappers. The bench is two-state, so the macro model's unknown output after
 a cycle without ce, which the gate turns into a held value, is not seen by
 either grade's bench (design review, S18). CI runs the four-state check on
 the fast grade's RTL too (``make check-xprop-fast``).
@@ -296,13 +363,13 @@ Compact derivative
 ------------------
 
 The compact derivative reads the fast grade's RTL at the base grade's
-clocks. In run R19's sign-off on signoff/cmp_lane_compact.toml the locked
-bench passed all twelve runs at a 1.0 ns core_clk, with 4 cycles a line
-each way and encode and decode latencies of 13 and 8 cycles. The
-equivalence check and the gate-level simulation passed, coverage was 99.9%
-of lines and 99.3% of branches, and the mutants were 28 of 30 caught over
-all modules and 18 of 20 in control logic (runs/compact/r19_signoff.txt). The chains end on registers chosen by name,
-and ``make check-scan`` shifted through all eight on R19's database.
+clocks. In run R22's sign-off on signoff/cmp_lane_compact.toml the bench
+passed all twelve runs at a 1.0 ns core_clk, with 4 cycles a line each way
+and encode and decode latencies of 14 and 8 cycles. The equivalence check
+and the gate-level simulation passed, coverage was 99.7% of lines and 99.1%
+of branches, and the mutants were 28 of 30 caught over all modules and 18
+of 20 in control logic (runs/r22/signoff.txt). ``make check-scan`` shifted
+through all eight chains on R22's database.
 
 Own checks
 ----------
@@ -354,18 +421,8 @@ Not run
 The scan check simulates each chain's shift cone rather than the whole
 netlist, with every functional input of the cone unknown. No mode of the
 sign-off run captures through a scan flop's D pin on scan_clk, and no
-capture-mode simulation was run. Hold in shift mode is timed and met. In
-run R11's two sign-off runs, the base's and the ECO's, hold was met in both
-modes at every corner, worst +7.0 ps at FF (release 1.0's run R8: +1.0 ps,
-on a scan shift path into an SI pin), and signoff/pending holds no row for
-it.
-
-No run reads STATUS or FRAME_ERRORS while the core_clk domain is held in
-reset for more than 1 us, and test=core_reset reads only the metadata
-registers during its long core reset. The core copies are refreshed only
-through the core handshake, which is held in reset with the domain. In a
-copy of the bench, FRAME_ERRORS read 2 about 3 us into a core reset that had
-cleared it. The interface's rule that a read is at most 1 us old made no
-exception for this. The interface now states that a domain's copies keep
-their values while it is held in reset, but no bench run checks those stale
-values yet.
+capture-mode simulation was run. Hold in shift mode is timed. In the
+sign-off runs of release 1.5 it was met in both modes at every corner, worst
++8.1 ps (R20), +8.5 ps (R23) and +0.1 ps (R22) at FF, and signoff/pending
+holds no row for it. Run R21 missed it by 1.1 ps on one memory read input
+(record "Reset repairs").

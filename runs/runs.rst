@@ -4,7 +4,7 @@ Runs
 Every run of the flow that decided something, in order. WNS and TNS are
 core_clk setup at SS with 5% derates and 3% uncertainty, hold is the worst
 hold slack of any clock, both in ps. Placement runs use estimated parasitics
-and ideal clocks. The figures of runs R3, R6, R8, R11, R13, R14, R15, R17, R18 and R19 are their sign-off runs', on
+and ideal clocks. The figures of runs R3, R6, R8, R11, R13 to R15 and R17 to R23 are their sign-off runs', on
 extracted parasitics: WNS at SS in func mode, hold the worst of both modes at
 SS, TT and FF. A dash is a figure that the stage does not give.
 
@@ -34,6 +34,10 @@ R16    d8984bf  global route     -1.4    -7.1     31.0   0         \-     11,254
 R17    d8984bf  GDS, sign-off    9.7     0        8.6    0         0      11,257    53.2%
 R18    d8984bf  GDS, sign-off    3.9     0        7.9    0         0      11,007    63.2%
 R19    d8984bf  GDS, sign-off    2.3     0        7.8    0         0      11,027    63.3%
+R20    35b28b8  GDS, sign-off    16.4    0        8.1    0         0      11,069    53.2%
+R21    35b28b8  GDS, sign-off    12.0    0        -1.1   0         0      11,095    53.2%
+R22    35b28b8  GDS, sign-off    4.3     0        0.1    0         0      11,012    63.2%
+R23    35b28b8  GDS, sign-off    12.0    0        8.5    0         0      11,102    53.2%
 =====  =======  ===============  ======  =======  =====  ========  =====  ========  =====
 
 - P1: the first placement of the full RTL. Record "First placement".
@@ -150,6 +154,18 @@ R19    d8984bf  GDS, sign-off    2.3     0        7.8    0         0      11,027
   checks, the lock check among them), then ``--release``. This is release
   1.4. E9 is the clock tree stage through global route with 40 um clusters
   on a copy of R18's placement. Record "Compact derivative".
+- R20 to R23 are release 1.5, each design laid out anew with the reset
+  repairs, in fresh clones beside the locked files. R20 (base grade), R21
+  (fast grade) and R22 (compact derivative): ``make final THREADS=4`` side
+  by side on clones of 35b28b8, then the full sign-off run with
+  ``--record``, the own checks and the hand-off views at 508fcf6 (documents,
+  bench and check inputs only). R20's first ECO session was stopped by the
+  out-of-memory killer and started again. R21's sign-off failed one hold
+  path at FF in shift mode, a memory read input that the ECO stage had timed
+  against a later reference register. R23 is R21's routed database taken
+  through the ECO stage of 3a62039, which reads the parasitics before the
+  constraints, then the fast grade's full sign-off run, own checks and views.
+  ``--release`` runs followed the sign-off runs. Record "Reset repairs".
 - E8 is the leakage step tried on a copy of R14's routed database. Record
   "Fast grade power".
 - E1 to E4 are trials of the ECO stage on a copy of R3's routed database,
