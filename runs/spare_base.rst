@@ -137,21 +137,21 @@ slew misses at SS in shift mode in one round, worst hold +18.3 ps after it
 (runs/r11/eco_stage.txt). The base's full sign-off run ended in SIGNOFF PASS
 (28 checks passed; runs/r11/signoff_base.txt):
 
-==========================  ===============  ==========================
-figure                      R8 (release 1.0) R11 base (spare cells)
-==========================  ===============  ==========================
-setup, func, SS             +10.2 ps         +12.6 ps
-setup, func, TT / FF        +152.1 / +233.3  +156.6 / +235.9 ps
-hold, both modes, SS        +11.5 ps         +18.3 ps
-hold, both modes, TT        +6.8 ps          +12.9 ps
-hold, both modes, FF        +1.0 ps          +7.0 ps
-setup, shift, SS            +1138.3 ps       +1130.7 ps
-cell area (sign-off)        10,936 um2       11,075 um2
-utilization (sign-off)      52.9%            53.2%
-static IR drop, worst rail  1.64%            1.27%
-power at TT, workload       90.2 mW          90.4 mW
-wire                        546,301 um       549,115 um
-==========================  ===============  ==========================
+==========================  ================  ==========================
+figure                      R8 (release 1.0)  R11 base (spare cells)
+==========================  ================  ==========================
+setup, func, SS             +10.2 ps          +12.6 ps
+setup, func, TT / FF        +152.1 / +233.3   +156.6 / +235.9 ps
+hold, both modes, SS        +11.5 ps          +18.3 ps
+hold, both modes, TT        +6.8 ps           +12.9 ps
+hold, both modes, FF        +1.0 ps           +7.0 ps
+setup, shift, SS            +1138.3 ps        +1130.7 ps
+cell area (sign-off)        10,936 um2        11,075 um2
+utilization (sign-off)      52.9%             53.2%
+static IR drop, worst rail  1.64%             1.27%
+power at TT, workload       90.2 mW           90.4 mW
+wire                        546,301 um        549,115 um
+==========================  ================  ==========================
 
 Hold is at least +5 ps at every corner in both modes, the target of this
 base. The flow's count without fill is 82,044 cells and 11,270.3 um2
