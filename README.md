@@ -30,13 +30,13 @@ R22). Each was built in a fresh clone beside the locked files, and its full
 sign-off run with ``--record`` ended in SIGNOFF PASS with 28 checks, the lock
 check among them, with the own checks and the hand-off views passing.
 R22's ``--release`` run then ended in SIGNOFF PASS with 29 checks, record
-included (runs/r22/release.txt). The runs are in the record "Reset repairs" and runs/r20,
-runs/r22 and runs/r23.
+included (runs/r22/release.txt). The runs are in the record "Reset
+repairs" and runs/r20, runs/r22 and runs/r23.
 
 ## Release 1.5: reset repairs
 
-Release 1.5 mends four reset faults that every earlier release carries, and
-lays out each design once with all of the mends. The record "Reset repairs"
+Release 1.5 mends the reset faults that every earlier release carries, all
+but one case (below), and lays out each design once with all of the mends. The record "Reset repairs"
 under runs/ gives the runs and the bench results before and after.
 
 - An mc_clk domain reset dropped both lines of mc_if's write staging, so a
@@ -66,6 +66,9 @@ under runs/ gives the runs and the bench results before and after.
   in each and no crossing entry follows the placement.
 - Each grade's hand-off LEF is held to release 1.1's pin order on every edge
   (``make lef-pins-order`` with its bad twin).
+- The flow's ECO stage reads the parasitics before the constraints
+  (3a62039), so that it times each port against the reference register that
+  sign-off chooses. The fast grade's run R23 was made with it.
 - The encode latency is counted to the mc_clk edge at which the first memory
   write beat is taken, one core cycle later than the earlier count, which
   stopped at the first core_clk edge with mc_wr_valid high.
@@ -80,7 +83,7 @@ be taken at an mc_clk edge instead, are locked with the specification's
 limits. The bench's check of this case (``+test=core_reset +read_stop``)
 fails, and it is kept out of the sign-off runs.
 
-Releases 1.0 to 1.4 carry all four faults: release 1.0 (commit 4770e99,
+Releases 1.0 to 1.4 carry all of these faults: release 1.0 (commit 4770e99,
 run R8), release 1.1 (b888c85, run R11, rebuilt as run R15), release 1.2
 (18e7c66, run R14), release 1.3 (01d15f8, run R17) and release 1.4 (523cdcc,
 run R19). Their records stay under runs/.
