@@ -165,8 +165,10 @@ worst skew                     50.2 ps         55.0 ps         55.2 ps
 read-back hold at FF           +8.1 ps         +8.5 ps         +0.2 ps
 =============================  ==============  ==============  ==============
 
-R22's ``--release`` run ended in SIGNOFF PASS with 29 checks, the record
-check among them (runs/r22/release.txt).
+The ``--release`` runs of R20, R22 and R23 ended in SIGNOFF PASS with 29
+checks, the record check among them (runs/r20/release.txt,
+runs/r22/release.txt, runs/r23/release.txt). The three build folders were
+then made immutable (``make seal``).
 
 
 What failed or was not run

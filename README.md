@@ -29,9 +29,10 @@ grade (commit 3a62039, run R23) and the compact derivative (35b28b8, run
 R22). Each was built in a fresh clone beside the locked files, and its full
 sign-off run with ``--record`` ended in SIGNOFF PASS with 28 checks, the lock
 check among them, with the own checks and the hand-off views passing.
-R22's ``--release`` run then ended in SIGNOFF PASS with 29 checks, record
-included (runs/r22/release.txt). The runs are in the record "Reset
-repairs" and runs/r20, runs/r22 and runs/r23.
+The ``--release`` run of each then ended in SIGNOFF PASS with 29 checks,
+record included (runs/r20/release.txt, runs/r22/release.txt,
+runs/r23/release.txt). The runs are in the record "Reset repairs" and
+runs/r20, runs/r22 and runs/r23.
 
 ## Release 1.5: reset repairs
 
