@@ -6,6 +6,7 @@ module mc_if #(
   input  logic         rst_n,
   input  logic         por_div_n,
   input  logic         rst_core_n,
+  input  logic         rst_core_mc_n,
   input  logic         phase_meta,
 
   // LINES FROM THE PACKER
@@ -58,8 +59,8 @@ module mc_if #(
   logic         stage_head;
   logic         stage_tail;
   logic         stage_beat;                // beat of the head line on the port
+  logic         stage_shown;               // head line has been on the port
   logic         stage_ready;
-  logic         stage_cut;                 // the previous edge was in reset
 
   logic         head_last;
   logic         line_take;
@@ -107,12 +108,9 @@ module mc_if #(
     end
   end
 
-  // An mc_clk domain reset drops the head line only, at its first edge. The
-  // second entry has not reached the port yet and leaves after the reset.
-  always_ff @(posedge clk) begin
-    stage_cut <= !rst_n;
-  end
-
+  // An mc_clk domain reset drops the head line at its first edge only if
+  // mc_wr_valid has been high for it. A line that has not reached the port
+  // leaves after the reset.
   always_ff @(posedge clk) begin
     if (!por_div_n) begin
       stage_two   <= '0;
@@ -120,13 +118,15 @@ module mc_if #(
       stage_head  <= 1'b0;
       stage_tail  <= 1'b0;
       stage_beat  <= 1'b0;
+      stage_shown <= 1'b0;
       stage_ready <= 1'b0;
     end else if (!rst_n) begin
-      if (!stage_cut && stage_count != 2'd0) begin
+      if (stage_shown) begin
         stage_head  <= !stage_head;
         stage_count <= stage_count - 2'd1;
       end
       stage_beat  <= 1'b0;
+      stage_shown <= 1'b0;
       stage_ready <= 1'b0;
     end else begin
       if (line_take) begin
@@ -134,10 +134,16 @@ module mc_if #(
         stage_tail            <= !stage_tail;
       end
       if (line_done) begin
-        stage_head <= !stage_head;
-        stage_beat <= 1'b0;
-      end else if (beat_take) begin
-        stage_beat <= 1'b1;
+        stage_head  <= !stage_head;
+        stage_beat  <= 1'b0;
+        stage_shown <= 1'b0;
+      end else begin
+        if (beat_take) begin
+          stage_beat <= 1'b1;
+        end
+        if (mc_wr_valid) begin
+          stage_shown <= 1'b1;
+        end
       end
       stage_count <= stage_count_next;
       stage_ready <= stage_count_next != 2'd2;
@@ -202,7 +208,9 @@ module mc_if #(
   logic [3:0] read_in_flight;
   logic       read_ready;
 
-  assign mc_rd_ready = rst_n && read_ready;
+  // The core_clk domain's reset closes the port through its mc_clk register,
+  // one core_clk edge before that domain acts on it.
+  assign mc_rd_ready = rst_n && rst_core_mc_n && read_ready;
   assign read_take   = mc_rd_valid && mc_rd_ready;
   assign read_first = !read_mid;
   assign read_end   = read_take && (mc_rd_last || read_mid);
