@@ -254,8 +254,9 @@ meta_clk domain's are STATUS bit 11, LIVE0, LIVE1 and FREE_ERRORS.
 ring_rst_n clears the copies, and a write not yet delivered to its domain
 when ring_rst_n is asserted is lost. After ring_rst_n is released a frame may
 begin from the third ring_clk cycle. A frame that begins within 8 ring_clk
-cycles of the release can read zero in INSTALL, STATUS, LIVE0, LIVE1,
-FREE_ERRORS and FRAME_ERRORS.
+cycles of the release can read zero in INSTALL, LIVE0, LIVE1, FREE_ERRORS
+and FRAME_ERRORS, and in the core_clk bits or the meta_clk bit of STATUS,
+each on its own.
 
 CTRL reads back both bits as written. Its other bits read zero and ignore
 writes.

@@ -339,8 +339,8 @@ initialized, while it is frozen by an install, or while meta_clk is in reset.
 Between core_clk domain resets samples arrive at most once every 16 core
 cycles, and the sampler finishes each update within 12. A core_clk domain
 reset restarts the line count, so the first sample after it can follow the
-last one before it by less than 16 core cycles and is then dropped. A sample
-of a line that a core reset cuts may or may not reach the sampler.
+last one before it by less than 16 core cycles, and it may then be dropped.
+A sample of a line that a core reset cuts may or may not reach the sampler.
 
 The core domain's copy of sample_enable is reset to 1 by a core_clk domain
 reset and takes CTRL's value again with the first handshake round after
