@@ -14,7 +14,6 @@ module clk_rst (
   output logic clk_meta,
   output logic clk_ring,
   output logic rst_core_n,
-  output logic rst_core_sync_n,
   output logic rst_core_mc_n,
   output logic rst_mc_n,
   output logic rst_meta_n,
@@ -29,6 +28,7 @@ module clk_rst (
   logic       en_mc;                      // this core cycle ends with an mc_clk edge
   logic       en_meta;                    // this core cycle ends with a meta_clk edge
   logic [3:0] por_delay;
+  logic       core_sync_n;
   logic       core_mc_n;                  // core reset taken at an mc_clk edge
 
   // SCAN CLOCK MUXES
@@ -99,18 +99,16 @@ module clk_rst (
     .clk       (clk_core),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
-    .rst_out_n (rst_core_sync_n)
+    .rst_out_n (core_sync_n)
   );
 
   // The core_clk domain acts on its reset one core_clk edge after an mc_clk
   // register has taken it, and mc_if closes the memory read port with that
   // register. The port is then closed at every mc_clk edge at which the
   // core_clk domain is in reset, with a full mc_clk period for the port's
-  // output budget. The host ports close on the synchronizer's output, so
-  // that they stay closed from there until the domain leaves reset, however
-  // short the reset. por_div_n covers the register until mc_clk first runs.
+  // output budget. por_div_n covers the register until mc_clk first runs.
   always_ff @(posedge clk_mc) begin
-    core_mc_n <= rst_core_sync_n;
+    core_mc_n <= core_sync_n;
   end
 
   assign rst_core_mc_n = test_mode ? core_rst_n : core_mc_n;

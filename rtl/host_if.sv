@@ -5,7 +5,6 @@ module host_if #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_sync_n,               // core reset ahead of rst_n
   input  logic         phase_meta,
   input  logic         host_wr_valid,
   output logic         host_wr_ready,
@@ -52,10 +51,9 @@ module host_if #(
   logic       boundary_next;
   logic       wr_ready;
 
-  // The port's ready and valid fall with the synchronized reset, before the
-  // domain acts on it, so that no beat moves from there until the domain
-  // leaves reset.
-  assign host_wr_ready = rst_sync_n && rst_n && wr_ready;
+  // The port's ready and valid fall with rst_n itself, so that no beat moves
+  // at the edge where the reset acts.
+  assign host_wr_ready = rst_n && wr_ready;
   assign wr_accept = host_wr_valid && host_wr_ready;
   assign first_accept = wr_accept && (wr_beat == 2'd0);
   assign lines_outstanding = lines_admitted - wr_lines_done;
@@ -172,7 +170,7 @@ module host_if #(
   logic                   output_valid_next;
   logic                   rd_valid;
 
-  assign host_rd_valid = rst_sync_n && rst_n && rd_valid;
+  assign host_rd_valid = rst_n && rd_valid;
   assign queue_empty = (queue_write == queue_read);
   assign output_load = !rd_valid || host_rd_ready;
   assign output_fill = output_load && (!queue_empty || rd_beat_valid);

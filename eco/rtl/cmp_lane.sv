@@ -73,7 +73,6 @@ module cmp_lane #(
   logic clk_meta;
   logic clk_ring;
   logic rst_core_n;
-  logic rst_core_sync_n;
   logic rst_core_mc_n;
   logic rst_mc_n;
   logic rst_meta_n;
@@ -82,29 +81,28 @@ module cmp_lane #(
   logic por_div_n;
 
   clk_rst u_clk_rst (
-    .core_clk        (core_clk),
-    .scan_clk        (scan_clk),
-    .ring_clk        (ring_clk),
-    .test_mode       (test_mode),
-    .por_rst_n       (por_rst_n),
-    .core_rst_n      (core_rst_n),
-    .mc_rst_n        (mc_rst_n),
-    .meta_rst_n      (meta_rst_n),
-    .ring_rst_n      (ring_rst_n),
-    .clk_core        (clk_core),
-    .clk_mc          (clk_mc),
-    .clk_meta        (clk_meta),
-    .clk_ring        (clk_ring),
-    .rst_core_n      (rst_core_n),
-    .rst_core_sync_n (rst_core_sync_n),
-    .rst_core_mc_n   (rst_core_mc_n),
-    .rst_mc_n        (rst_mc_n),
-    .rst_meta_n      (rst_meta_n),
-    .rst_ring_n      (rst_ring_n),
-    .por_n           (por_n),
-    .por_div_n       (por_div_n),
-    .phase_mc        (phase_mc),
-    .phase_meta      (phase_meta)
+    .core_clk      (core_clk),
+    .scan_clk      (scan_clk),
+    .ring_clk      (ring_clk),
+    .test_mode     (test_mode),
+    .por_rst_n     (por_rst_n),
+    .core_rst_n    (core_rst_n),
+    .mc_rst_n      (mc_rst_n),
+    .meta_rst_n    (meta_rst_n),
+    .ring_rst_n    (ring_rst_n),
+    .clk_core      (clk_core),
+    .clk_mc        (clk_mc),
+    .clk_meta      (clk_meta),
+    .clk_ring      (clk_ring),
+    .rst_core_n    (rst_core_n),
+    .rst_core_mc_n (rst_core_mc_n),
+    .rst_mc_n      (rst_mc_n),
+    .rst_meta_n    (rst_meta_n),
+    .rst_ring_n    (rst_ring_n),
+    .por_n         (por_n),
+    .por_div_n     (por_div_n),
+    .phase_mc      (phase_mc),
+    .phase_meta    (phase_meta)
   );
 
   // DICTIONARY STATE
@@ -201,7 +199,6 @@ module cmp_lane #(
   ) u_host_if (
     .clk                (clk_core),
     .rst_n              (rst_core_n),
-    .rst_sync_n         (rst_core_sync_n),
     .phase_meta         (phase_meta),
     .host_wr_valid      (host_wr_valid),
     .host_wr_ready      (host_wr_ready),
