@@ -273,3 +273,31 @@ S41   The plan put release 1.3's worst drop 0.8   low       Corrected in the    
       strap, M7 is 5.9 um away, and the dividing
       gates stand elsewhere.
 ====  ==========================================  ========  ==============================  ==================================
+
+Release 1.6 review
+------------------
+
+Release 1.6 mends the two reset faults left in release 1.5 (S42, S43). The
+bench's shortest core reset found one more case in the first form of the
+second mend (S44).
+
+====  ==========================================  ========  ==============================  ==================================
+id    failing case                                severity  fix                             covered by
+====  ==========================================  ========  ==============================  ==================================
+S42   An mc_clk reset dropped the head of the     high      The head is dropped only once   bench test=mc_reset: a line held
+      write staging whenever staging was not                mc_wr_valid has been high for   by a full record hold, and 48
+      empty, so a line held back by a full                  it (stage_shown in mc_if).      resets at random phases with a
+      record hold, or taken into empty staging                                              line taken as the reset passes its
+      as the reset passed its synchronizer, was                                             synchronizer, lines and records
+      lost with its record.                                                                 exact
+S43   mc_rd_ready fell one mc_clk edge after the  high      The core reset is taken by an   bench test=core_reset: reads
+      core_clk domain had acted on its reset,               mc_clk register that gates      queued at every mc phase, with
+      so the memory read port took a beat while             mc_rd_ready, and the core_clk   mc_rd_ready checked at every
+      the decode path was in reset. Gating it               domain acts one core_clk edge   mc_clk edge at which the host
+      with the synchronized core reset left 0               later (specification, Resets).  ports show the domain in reset
+      ps of the port's output budget.
+S44   With S43's fix, a three-cycle core_rst_n    medium    core_rst_n stays asserted for   bench test=core_reset: the
+      pulse acted at the fifth edge after the               at least four core_clk cycles   shortest core reset is four
+      pin had risen again, and a host beat                  (interface, specification and   cycles, and the bench refuses to
+      taken at the fourth edge was dropped.                 integration notes, Resets).     drive a shorter one
+====  ==========================================  ========  ==============================  ==================================

@@ -193,38 +193,43 @@ assertion and on release. The SDC bounds each one from its pin to its
 synchronizer by one period of its clock. test_mode bypasses the
 synchronizers, so the tester drives the domain resets directly.
 
-Each domain reset stays asserted for at least three cycles of its own clock.
+core_rst_n stays asserted for at least four core_clk cycles, and each other
+domain reset for at least three cycles of its own clock. With a shorter
+core_rst_n pulse the core_clk domain can act after the pin has risen again,
+and a host beat taken in between would be dropped.
 por_rst_n may be asserted only while all four domain resets are asserted,
 and the domain resets must stay asserted for at least 16 core_clk cycles
 after por_rst_n is released. That gives the meta_clk domain four edges of
 reset before it runs.
 
-A domain reset acts from the third edge of its clock after the pin changes.
-No port accepts a transfer while the logic behind it is in reset, except the
-memory read port at one edge of a core_clk domain reset (below). A reset of
+The mc_clk, meta_clk and ring_clk domain resets act from the third edge of
+their clock after the pin changes. The core_clk domain reset acts from the
+fourth or fifth core_clk edge, the one after the first mc_clk edge at or
+after the third, so that mc_rd_ready can fall at that mc_clk edge first. No
+port accepts a transfer while the logic behind it is in reset. A reset of
 one domain alone does the following at the ports.
 
 ===========  ==============================================================
 reset        what is seen at the ports
 ===========  ==============================================================
-core_rst_n   host_wr_ready and host_rd_valid fall. Lines that have not yet
-             reached mc_if are dropped, and none of them has a record.
-             mc_rd_ready falls only after the first mc_clk edge at or after
-             the edge where the reset acts, and a beat taken at that edge is
-             dropped with the rest of its line. mc_rd_ready then stays low
-             during the reset and for up to 12 core cycles after it, and
-             mc_if accepts and discards the rest of a read line that the
-             reset cut. After release the host starts with the first beat
-             of a line. If an install was filling the encode copies,
-             host_wr_ready stays low until the install ends. FRAME_ERRORS is
-             cleared.
+core_rst_n   host_wr_ready, host_rd_valid and mc_rd_ready fall. Lines that
+             have not yet reached mc_if are dropped, and none of them has a
+             record. mc_rd_ready falls one core cycle before the core_clk
+             domain acts, and a beat taken at that mc_clk edge is dropped
+             with the rest of its line. mc_rd_ready stays low during the
+             reset and for up to 12 core cycles after it, and mc_if accepts
+             and discards the rest of a read line that the reset cut. After
+             release the host starts with the first beat of a line. If an
+             install was filling the encode copies, host_wr_ready stays low
+             until the install ends. FRAME_ERRORS is cleared.
 mc_rst_n     mc_wr_valid and mc_rd_ready fall. The line on the memory write
              port is dropped with its record, and the memory controller must
-             discard the part of it that it received. A line behind it in
-             the block leaves after the reset, in order. A read line whose
-             first beat was taken and whose second beat was not goes to the
-             host with host_rd_poison set. mc_rd_ready stays low for up to
-             12 core cycles after release.
+             discard the part of it that it received. A line for which
+             mc_wr_valid has not yet been high is kept and leaves after the
+             reset, in order. A read line whose first beat was taken and
+             whose second beat was not goes to the host with host_rd_poison
+             set. mc_rd_ready stays low for up to 12 core cycles after
+             release.
 meta_rst_n   meta_out_valid and meta_in_ready fall. The record queue and the
              live counts are kept, so records resume after release.
              FREE_ERRORS is cleared.

@@ -110,7 +110,8 @@ phase_meta         out    1      high in the core_clk cycle that ends with a
 =================  =====  =====  ==============================================
 
 Every input is driven by BUFx4_ASAP7_75t_R, and every output sees 10 fF.
-Each domain reset stays asserted for at least three cycles of its own clock.
+core_rst_n stays asserted for at least four core_clk cycles, and each other
+domain reset for at least three cycles of its own clock.
 
 Port rules
 ----------
@@ -135,11 +136,12 @@ is one beat (mc_wr_last set) or two. mc_wr_valid stays low while the record
 hold is full. A line's metadata record leaves on meta_out after the line's
 last beat was taken.
 
-An mc_clk domain reset drops the line on the port, the head of mc_if's write
-staging, with its record at the reset's first edge. A line behind it, whose
-first beat has not reached the port, is kept and leaves after the reset, in
-order. The memory controller must discard a partly received line when
-mc_rst_n is asserted, since cmp_lane never sends its rest. From the assertion
+An mc_clk domain reset drops the line on the port with its record at the
+reset's first edge. A line is on the port once mc_wr_valid has been high for
+it. A line that has not reached the port, whether at the head of mc_if's
+write staging or behind it, is kept and leaves after the reset, in order.
+The memory controller must discard a partly received line when mc_rst_n is
+asserted, since cmp_lane never sends its rest. From the assertion
 of mc_rst_n until its release the memory controller takes no write beat and
 sends no read beat, and it never sends the rest of a read line that the reset
 cut.
@@ -153,14 +155,13 @@ or two beats, and mc_if ends a line after its second beat whatever
 mc_rd_last says. Each read line gives four host beats, in the order of the
 memory reads. mc_rd_ready falls only between lines, except around a reset.
 
-mc_rd_ready is low while the mc_clk domain is in reset. A core_clk domain
-reset reaches it only at the first mc_clk edge at or after the edge where
-that reset acts, so the port can still take one beat at that edge, and the
-beat is then dropped with the rest of its line. From there mc_rd_ready is low
-while the core_clk domain is in reset. After either reset it stays low for up
-to 12 core cycles, while the reset passes its synchronizers. After a core_clk
-domain reset cuts a read line, mc_if accepts and discards the rest of that
-line.
+mc_rd_ready is low at every mc_clk edge at which the mc_clk domain or the
+core_clk domain is in reset. A core_clk domain reset closes mc_rd_ready
+after the mc_clk edge one core cycle before the core_clk domain acts on it
+(specification, Resets), so a beat taken at that edge belongs to a line that
+the reset cuts. After either reset mc_rd_ready stays low for up to 12 core
+cycles, while the reset passes its synchronizers. After a core_clk domain
+reset cuts a read line, mc_if accepts and discards the rest of that line.
 
 Metadata records and free events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -293,7 +293,7 @@ meta_clk edge. The tracker adds one to ``live[version[0]]`` for each record
 without the raw flag in the cycle it enters the queue. The hold and the queue
 are reset by por_rst_n only, so a record whose line is in memory is never
 lost. A domain reset only pauses its delivery. An mc_clk domain reset drops
-the line at the head of staging, whose last beat has not been accepted, with
+the line on the memory write port, whose last beat has not been accepted, with
 its record (Resets).
 
 A free event carries the version and the raw flag of the freed line. The
@@ -454,31 +454,40 @@ Resets
 
 Each domain has its own active-low reset: core_rst_n, mc_rst_n, meta_rst_n and
 ring_rst_n. Each passes a two-flop synchronizer in its domain and acts as a
-synchronous reset from the third edge of its domain after the pin changes,
-assertion and release alike. Synchronous assertion keeps a reset edge from
-landing inside the setup window of registers that feed retained state or an
-SRAM. test_mode bypasses the synchronizers.
+synchronous reset, assertion and release alike. The mc_clk, meta_clk and
+ring_clk domains act from the third edge of their clock after the pin
+changes. The core_clk synchronizer's output is taken once more by an mc_clk
+register at the next mc_clk edge (M, the first mc_clk edge at or after the
+third core_clk edge), and the core_clk domain acts from the core_clk edge
+after M, the fourth or fifth core_clk edge after the pin changes. mc_if
+gates mc_rd_ready with that register, so the memory read port is closed at
+every mc_clk edge at which the core_clk domain is in reset. Synchronous
+assertion keeps a reset edge from landing inside the setup window of
+registers that feed retained state or an SRAM. test_mode bypasses the
+synchronizers and the mc_clk register.
 
-Each domain reset stays asserted for at least three cycles of its own clock.
-por_rst_n is asserted only while all four domain resets are asserted, and
+core_rst_n stays asserted for at least four core_clk cycles, so that the
+core_clk domain acts, at the fourth or fifth edge, before the pin's release
+can be seen. Each other domain reset stays asserted for at least three cycles
+of its own clock. por_rst_n is asserted only while all four domain resets are asserted, and
 they are released at least 16 core cycles after it. That leaves four meta_clk
 edges to reset the meta_clk domain.
 
 =============  =============================================================
 reset          what it does alone
 =============  =============================================================
-core_rst_n     host_wr_ready and host_rd_valid fall, and mc_rd_ready falls at
-               an mc_clk edge (below). Lines in host_if, the encode lanes and
-               enc_pack are dropped before reaching mc_if, so none has a
-               record yet. Lines in the decode path are dropped, and mc_if
-               discards the rest of a read line that was cut. The install
+core_rst_n     host_wr_ready, host_rd_valid and mc_rd_ready fall. Lines in
+               host_if, the encode lanes and enc_pack are dropped before
+               reaching mc_if, so none has a record yet. Lines in the decode
+               path are dropped, and mc_if discards the rest of a read line
+               that was cut, including a beat taken at M. The install
                restarts from step 1, and host intake stays held while the
                fill flag is set. FRAME_ERRORS is cleared. After release the
                host starts a new line with its first beat.
 mc_rst_n       mc_wr_valid and mc_rd_ready fall. At the reset's first edge
-               the line at the head of mc_if's write staging, the one on the
-               memory write port, is dropped with its record. A line behind
-               it, whose first beat has not reached the port, is kept and
+               the line on the memory write port, one for which mc_wr_valid
+               has been high, is dropped with its record. A line in mc_if's
+               write staging that has not reached the port is kept and
                leaves after the reset, in order. The memory controller moves
                no beat during the reset (interface, Memory write). A read line
                whose first beat was taken and whose second beat was not goes
@@ -494,22 +503,18 @@ por_rst_n      all of the above, the dictionary state, the divide counter and
                the sampler's table initialization.
 =============  =============================================================
 
-host_wr_ready and host_rd_valid are gated at the port with the synchronized
-core_clk domain reset, mc_wr_valid and mc_rd_ready with the mc_clk domain's,
-and meta_out_valid and meta_in_ready with the meta_clk domain's. Each is
-therefore low from the edge where its reset acts, and no transfer takes place
-at that edge.
+host_wr_ready and host_rd_valid are gated at the port with the core_clk
+domain's reset, mc_wr_valid with the mc_clk domain's, mc_rd_ready with the
+mc_clk domain's and with the core reset's mc_clk register, and
+meta_out_valid and meta_in_ready with the meta_clk domain's. Each is
+therefore low from the edge where its reset acts, mc_rd_ready from one core
+cycle earlier, and no port accepts a transfer while the logic behind it is in
+reset. The mc_clk register changes only at mc_clk edges, so the gate on
+mc_rd_ready has a whole mc_clk period against the memory port's output
+budget of half of it.
 
 A domain learns of another domain's reset from that domain's synchronized
-reset, which it reads as a status bit. mc_if reads the core_clk domain's reset
-at its own mc_clk edges, so mc_rd_ready falls only after the first mc_clk edge
-at or after the edge where a core reset acts. The memory read port can take
-one beat at that edge, and the beat is dropped with the rest of its line.
-mc_rd_ready is not gated with the core reset at the port because, where the
-reset acts at an mc_clk edge, the synchronized reset falls only one core
-cycle before it, and the memory port's output budget takes 1,000 ps of the
-2,000 ps mc_clk period. Apart from that one edge, no port accepts a transfer
-while the logic behind it is in reset.
+reset, which it reads as a status bit.
 
 Clock tree and insertion budget
 -------------------------------

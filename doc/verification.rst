@@ -32,15 +32,20 @@ test=install         install with the write path held and intake held between
                      beats, the last old line held at the host port, merged
                      requests, install in mid-traffic with its stall lengths
 test=core_reset      core reset in mid-traffic, during the encode copy fill, and
-                     between the beats of a read line; LIVE0, LIVE1 and
-                     FREE_ERRORS read over the ring during a 2 us core reset;
-                     FRAME_ERRORS and STATUS read during held core resets; a
-                     host that holds a write beat valid or read ready high
-                     through a core reset
+                     between the beats of a read line; resets of four cycles,
+                     the shortest allowed, at both mc_clk phases; reads queued
+                     in the memory controller through resets at both mc_clk
+                     phases; LIVE0, LIVE1 and FREE_ERRORS read over the ring
+                     during a 2 us core reset; FRAME_ERRORS and STATUS read
+                     during held core resets; a host that holds a write beat
+                     valid or read ready high through a core reset
 test=mc_reset        one-beat lines with mc resets at four delays after a taken
-                     beat, only the line on the port dropped; mc reset in
-                     mid-traffic, lines cut between beats, records and lines
-                     one for one
+                     beat; a line held back by a full record hold through an
+                     mc reset; 48 mc resets at random phases with a line taken
+                     into empty staging as the reset passes its synchronizer;
+                     mc reset in mid-traffic, lines cut between beats; only
+                     the line that has been on the port dropped, records and
+                     lines one for one
 test=meta_reset      free events offered around meta resets at each meta_clk
                      phase, with LIVE0 checked; records held in the queue with
                      meta_out_ready high through a meta reset; FREE_ERRORS read
@@ -61,8 +66,13 @@ test=ring            every register, frames for other lanes, back-to-back frames
 
 Every run also checks, every cycle, the phase outputs against each other,
 the reset order, stable data under valid, and closed ports from the edge
-where the reset behind them acts (the third edge of the domain with the pin
-low) until it is released. The encode latency is counted from the core_clk
+where the reset behind them acts until the domain leaves reset. The bench
+computes that edge from the pins and the mc_clk phase as the specification's
+Resets section gives it: the third edge of the domain for mc_clk, meta_clk
+and ring_clk, and for core_clk the core_clk edge after the first mc_clk edge
+at or after the third. mc_rd_ready must be low at every mc_clk edge at which
+the core_clk domain is in reset, and the bench refuses to drive core_rst_n
+low for fewer than four core_clk edges. The encode latency is counted from the core_clk
 edge that takes a line's first host beat to the mc_clk edge at which its
 first memory write beat is taken.
 
@@ -80,10 +90,61 @@ install memory read hold (cycles)  146       none
 Reset checks
 ------------
 
-Each check below fails on the RTL of 7c7f5c1 (host_if, mc_if, meta_if and
-reg_ring taken from that commit into the current design) and passes on the
-current RTL of all three designs. Each old file, put alone into the current
-RTL, makes its own check fail.
+Each check below fails on an earlier RTL and passes on the current RTL of all
+three designs. The cases of release 1.6 give the message of the current
+bench, seed 1, on the RTL of 2e06edd (release 1.5):
+
+=========================  ===============  ================================================
+case                       run              message on the RTL of 2e06edd
+=========================  ===============  ================================================
+line held back by a full   test=mc_reset    line 0047 on the memory port, expected line
+record hold through an mc                   0046, then line 0046, held back by the full
+reset                                       record hold, was lost in an mc reset
+line taken into empty      test=mc_reset    line 00c0 on the memory port, expected line
+staging as an mc reset                      00bf (8 of 48 trials), then no mc reset took a
+passes its synchronizer                     line into empty staging as the reset passed its
+                                            synchronizer
+memory read beat at the    test=core_reset  mc_rd_ready high at an mc_clk edge at which
+first mc_clk edge of a                      host_wr_ready is low in a core reset
+core reset
+=========================  ===============  ================================================
+
+The record hold case writes 60 lines with meta_out_ready low, so that the
+seventh, a one-beat line, waits at the head of staging with mc_wr_valid low,
+then asserts mc_rst_n at a random phase for 10 to 40 core cycles. The
+seventh line must leave after the reset, ahead of the eighth, with its
+record. A second pass makes the seventh line two beats long, so that its
+first beat is taken and the reset must drop exactly that line. The staging
+case runs 48 trials, each a burst of one-beat lines after an idle write path,
+with the pin falling 0 to 9 cycles before the next line would enter staging.
+A trial counts as a hit when no line was on the port and mc_wr_valid is high
+at the first mc_clk edge after the reset, and the run fails without one. The
+current RTL gives 11 hits of 48 on each design with seed 1, and 7 to 11 with
+seed 2. The hit is judged from what comes out, so on the old RTL the count is
+0 and the order check is the one that fails. The read port case holds 16
+stored lines and 12 queued reads, and asserts core_rst_n for 16 to 40 cycles
+at both mc_clk phases. Since host_wr_ready falls exactly at the edge where
+the core_clk domain acts, the bench can see at the pins that the read port
+took a beat after that edge. The bench changes pins just after a core_clk
+edge, so only one offset inside the core cycle is tested.
+
+On the old RTL the core_reset run also reports host_wr_ready high at the
+release edges that the current timing moves (for example ``host_wr_ready 1
+host_rd_valid 0 at core_clk edge 3 of a core_clk domain reset``), since the
+old RTL leaves reset at the third core_clk edge after the pin rises.
+
+With the current RTL, a core reset of three core_clk cycles acts at the
+fifth edge when the third is not an mc_clk edge, after the pin has risen.
+The bench's first step of three-cycle resets failed on every run with
+``host write beat taken at a core_clk edge after core_rst_n rose, before the
+core_clk domain acted on that reset at pin edge 5``, and the interface now
+requires four cycles. The bench asserts that it never drives a shorter core
+reset; a copy of it that drives three stopped with ``core_rst_n held low for
+3 core_clk edges, fewer than 4``. The other domain resets' three-cycle minimum
+is not checked that way.
+
+The cases of release 1.5 give the message of release 1.5's bench (508fcf6) on
+the RTL of 7c7f5c1:
 
 =========================  ===============  ================================================
 case                       run              message on the RTL of 7c7f5c1
@@ -121,14 +182,6 @@ base grade's 1.0 ns, so at the fast grade's 0.9 ns only the pass on the
 current RTL is shown. For the ports closed at the acting edge, only the free
 event and the record of the first case change data that the bench sees; the
 others are seen by the per-edge port check.
-
-One check fails and stays out of the sign-off runs:
-``+test=core_reset +read_stop`` requires mc_rd_ready low at every mc_clk edge
-from the edge where a core reset acts. mc_if reads the synchronized core reset
-at its own mc_clk edges, so mc_rd_ready stays high at the first mc_clk edge
-at or after that edge (7 of 8 resets of the run, on the old RTL and the
-current one alike). The specification's Resets section gives the cause, and
-the interface states the behaviour.
 
 Mutants and coverage
 --------------------

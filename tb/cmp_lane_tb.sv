@@ -118,6 +118,7 @@ module cmp_lane_tb;
   localparam logic [31:0] EXPECTED_ID = 32'h434D_0002;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam int SEARCHED_WAYS = 6;        // CANDIDATES of the specification
+  localparam int CORE_RESET_CYCLES = 4;    // shortest core_rst_n assertion
 
   // RUN STATE
   string  test_name = "workload";
@@ -407,16 +408,28 @@ module cmp_lane_tb;
   longint mc_low_cyc = -1000;
   longint meta_low_cyc = -1000;
   longint core_assert_cyc = -1000;
-  int     core_reset_edges = 0;
-  int     mc_reset_edges = 0;
+  int     core_pin_edges = 0;          // core_clk edges that sampled core_rst_n low
+  int     core_reset_edges = 0;        // core_clk edges at which the core_clk domain is in reset
+  int     core_act_edge = 0;           // pin edge at which the core_clk domain acts
+  bit     core_in_reset = 1'b0;
+  logic [1:0] core_sync_n = 2'b11;     // the pin through two core_clk edges
+  bit     core_taken_n = 1'b1;         // the synchronized pin taken at an mc_clk edge
+  bit     core_taken_known = 1'b0;
+  bit     core_phase_watch = 1'b0;     // host_wr_ready is high outside a core reset
+  bit     core_pending = 1'b0;         // core_rst_n fell and the domain has not acted yet
+  int     mc_reset_edges = 0;          // mc_clk edges at which the mc_clk domain is in reset
+  bit     mc_in_reset = 1'b0;
+  bit     mc_reset_seen = 1'b0;
+  logic [1:0] mc_sync_n = 2'b11;       // the pin through two mc_clk edges
   int     meta_reset_edges = 0;
   int     meta_release_edges = 0;      // meta_clk edges since meta_rst_n was released
   bit     meta_release_watch = 1'b0;
-  bit     read_stop = 1'b0;            // +read_stop: mc_rd_ready low through a core reset
   bit     mc_rst_now = 1'b0;           // apply mc_rst_drive at the next core_clk edge
   bit     meta_rst_now = 1'b0;         // apply meta_rst_drive at the next core_clk edge
-  bit     mc_drop_exact = 1'b0;        // an mc reset drops exactly write_drop_tag
-  int     write_drop_tag = -1;
+  int     port_tag = -1;               // line that has had mc_wr_valid high at an mc_clk edge
+  int     write_drop_tag = -1;         // line dropped by the last mc reset, or -1
+  bit     mc_release_valid = 1'b0;     // mc_wr_valid at the first mc_clk edge after an mc reset
+  bit     read_drop_exact = 1'b0;      // a core reset drops exactly the reads in flight
 
   // HOST WRITE DRIVER STATE
   wline_t hw_line;
@@ -654,9 +667,18 @@ module cmp_lane_tb;
       fail($sformatf("line %h reached memory after the write path had drained", tag));
     else if (accepted_queue.size() == 0)
       fail($sformatf("line %h on the memory port was never accepted from the host", tag));
-    else if (accepted_queue[0].tag != tag)
+    else if (accepted_queue[0].tag != tag) begin
+      int found;
       fail($sformatf("line %h on the memory port, expected line %h", tag, accepted_queue[0].tag));
-    else
+
+      // resume from the line that came, so that one loss gives one error
+      found = -1;
+      foreach (accepted_queue[i])
+        if (found < 0 && accepted_queue[i].tag == tag)
+          found = i;
+      for (int i = 0; i <= found; i++)
+        void'(accepted_queue.pop_front());
+    end else
       void'(accepted_queue.pop_front());
     if (mem_state.exists(key) && mem_state[key] != 0)
       fail($sformatf("line %h written twice", tag));
@@ -886,6 +908,11 @@ module cmp_lane_tb;
       end
     end
 
+    // shortest core reset
+    if (core_rst_n && core_pin_edges != 0)
+      assert (core_pin_edges >= CORE_RESET_CYCLES)
+        else $error("core_rst_n held low for %0d core_clk edges, fewer than %0d", core_pin_edges, CORE_RESET_CYCLES);
+
     // phase flags against the divider. por_rst_n passes one register before it
     // holds the divider, so the flags are low once it was low in the two cycles before.
     if (por_before_known && !por_before && !por_previous) begin
@@ -920,29 +947,79 @@ module cmp_lane_tb;
     meta_rst_now = 1'b0;
     if (!core_rst_n)
       core_low_cyc = cyc;
-    if (!core_rst_n && core_reset_edges == 0)
+    if (!core_rst_n && core_pin_edges == 0)
       core_assert_cyc = cyc;
     if (!mc_rst_n)
       mc_low_cyc = cyc;
     if (!meta_rst_n)
       meta_low_cyc = cyc;
 
-    // Ports stay closed while their logic is in reset. A reset acts at the
-    // third edge of its domain that samples the pin low, and the ports are
-    // closed from that edge on.
-    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
-    if (core_reset_edges >= 3 && (host_wr_ready || host_rd_valid))
+    // Ports stay closed while their logic is in reset. A domain reset passes
+    // two edges of its own clock and acts from the next one. The core_clk
+    // domain takes its synchronized reset through a register on mc_clk and
+    // acts one core_clk edge later, at the 4th or 5th edge that samples the
+    // pin low, and it leaves reset the same way. Until mc_clk first runs,
+    // por_rst_n holds the core_clk domain once it has passed its two core_clk
+    // registers.
+    core_pin_edges = core_rst_n ? 0 : core_pin_edges + 1;
+    if (core_pin_edges == 1)
+      core_act_edge = mc_edge ? 4 : 5;
+    core_in_reset = core_taken_known ? !core_taken_n : core_pin_edges >= 3;
+    if (mc_edge) begin
+      core_taken_n = core_sync_n[1];
+      core_taken_known = 1'b1;
+    end
+    core_sync_n = {core_sync_n[0], core_rst_n};
+    core_reset_edges = core_in_reset ? core_reset_edges + 1 : 0;
+    if (core_in_reset && (host_wr_ready || host_rd_valid))
       fail($sformatf("host_wr_ready %0d host_rd_valid %0d at core_clk edge %0d of a core_clk domain reset",
                      host_wr_ready, host_rd_valid, core_reset_edges));
+    // A host reset with the block starts a line at the release, so a beat
+    // taken after the pin rises must not be lost to the reset that it ended.
+    if (core_pin_edges == 1)
+      core_pending = 1'b1;
+    if (core_in_reset)
+      core_pending = 1'b0;
+    if (core_pending && core_rst_n && ((host_wr_valid && host_wr_ready) || (host_rd_valid && host_rd_ready)))
+      fail($sformatf("host %s beat taken at a core_clk edge after core_rst_n rose, before the core_clk domain acted on that reset at pin edge %0d",
+                     (host_wr_valid && host_wr_ready) ? "write" : "read", core_act_edge));
+    if (core_phase_watch && !core_rst_n && !core_in_reset && !host_wr_ready)
+      fail($sformatf("host_wr_ready low at core_clk edge %0d of core_rst_n low, before the core_clk domain acts at edge %0d",
+                     core_pin_edges, core_act_edge));
     if (mc_edge) begin
-      mc_reset_edges = mc_rst_n ? 0 : mc_reset_edges + 1;
-      if (mc_reset_edges >= 3 && (mc_wr_valid || mc_rd_ready))
+      mc_in_reset = !mc_sync_n[1];
+      mc_sync_n = {mc_sync_n[0], mc_rst_n};
+      if (mc_in_reset)
+        mc_reset_seen = 1'b1;
+      if (mc_in_reset && (mc_wr_valid || mc_rd_ready))
         fail($sformatf("mc_wr_valid %0d mc_rd_ready %0d at mc_clk edge %0d of an mc_clk domain reset",
-                       mc_wr_valid, mc_rd_ready, mc_reset_edges));
-      if (read_stop && core_reset_edges >= 3 && mc_rd_ready)
-        fail($sformatf("mc_rd_ready high at an mc_clk edge %0d core cycles after a core_clk domain reset acted",
-                       core_reset_edges - 3));
+                       mc_wr_valid, mc_rd_ready, mc_reset_edges + 1));
+      if (core_in_reset && mc_rd_ready)
+        fail($sformatf("mc_rd_ready high at an mc_clk edge at core_clk edge %0d of a core_clk domain reset",
+                       core_reset_edges));
+      if (core_phase_watch && mc_rd_ready && !host_wr_ready)
+        fail("mc_rd_ready high at an mc_clk edge at which host_wr_ready is low in a core reset");
+
+      // The line on the write port is dropped at the reset's first edge, and
+      // every other line is kept.
+      if (mc_in_reset && mc_reset_edges == 0) begin
+        write_drop_tag = port_tag;
+        foreach (accepted_queue[i])
+          if (int'(accepted_queue[i].tag) == port_tag)
+            accepted_queue[i].droppable = 1'b1;
+        port_tag = -1;
+      end else if (!mc_in_reset && mc_reset_seen) begin
+        if (mc_reset_edges != 0)
+          mc_release_valid = mc_wr_valid;
+        if (mc_wr_valid && mc_wr_ready && mc_wr_last)
+          port_tag = -1;
+        else if (mc_wr_valid)
+          port_tag = int'(mc_wr_tag);
+      end
+      mc_reset_edges = mc_in_reset ? mc_reset_edges + 1 : 0;
     end
+    if (!por_rst_n)
+      port_tag = -1;
     if (meta_edge) begin
       meta_reset_edges = meta_rst_n ? 0 : meta_reset_edges + 1;
       if (meta_reset_edges >= 3 && (meta_out_valid || meta_in_ready))
@@ -954,7 +1031,7 @@ module cmp_lane_tb;
                        meta_out_valid, meta_in_ready, meta_release_edges));
     end
 
-    if (!core_rst_n || (!mc_rst_n && !mc_drop_exact))
+    if (!core_rst_n)
       foreach (accepted_queue[i])
         accepted_queue[i].droppable = 1'b1;
 
@@ -1037,9 +1114,15 @@ module cmp_lane_tb;
 
   // HOST READ MONITOR
   function automatic void host_read_edge();
-    if (!core_rst_n) begin
+    if (!core_rst_n)
       foreach (expect_queue[i])
         expect_queue[i].may_drop = 1'b1;
+    if (core_in_reset) begin
+      if (read_drop_exact)
+        foreach (expect_queue[i]) begin
+          expect_queue[i].may_drop = 1'b1;
+          expect_queue[i].must_drop = 1'b1;
+        end
       if (hr_beat != 0 && !hr_unexpected && expect_queue.size() != 0) begin
         reads_dropped++;
         void'(expect_queue.pop_front());
@@ -1058,7 +1141,7 @@ module cmp_lane_tb;
     hr_stall_tag = host_rd_tag;
     hr_stall_flags = {host_rd_last, host_rd_poison};
 
-    if (host_rd_valid && host_rd_ready && core_rst_n) begin
+    if (host_rd_valid && host_rd_ready && !core_in_reset) begin
       if (hr_beat == 0) begin
         hr_unexpected = 1'b0;
         while (expect_queue.size() != 0 && expect_queue[0].tag != host_rd_tag &&
@@ -1191,7 +1274,7 @@ module cmp_lane_tb;
         expected.tag = mr_line.tag;
         expected.data = mr_line.data;
         expected.poison = mr_line.poison;
-        expected.may_drop = !core_rst_n || (cyc - core_low_cyc < 16);
+        expected.may_drop = read_drop_exact ? core_in_reset : !core_rst_n || (cyc - core_low_cyc < 16);
         expected.must_drop = 1'b0;
         expected.learn = mr_line.learn;
         expected.accept_cyc = cyc;
@@ -2373,12 +2456,9 @@ module cmp_lane_tb;
     end
   endtask
 
-  // Memory reads run back to back while the core domain is reset. This step
-  // runs only with +read_stop, outside the twelve runs, because the port can
-  // still take a beat at the first mc_clk edge at or after the edge where the
-  // core reset acts.
-  task automatic read_stop_resets();
-    step("memory reads stop at the first mc_clk edge of a core reset");
+  // Memory reads run back to back in mid-traffic while the core domain is
+  // reset.
+  task automatic read_resets_in_traffic();
     bg_read = 1'b1;
     for (int i = 0; i < 8; i++) begin
       wait_core(100 + rnd_below(60));
@@ -2389,15 +2469,93 @@ module cmp_lane_tb;
     wait_read_drain("reads around core resets");
   endtask
 
+  // The memory controller offers a read beat whenever it has one, and the
+  // write path is idle, so host_wr_ready is high except while the core_clk
+  // domain is in reset. core_rst_n falls and rises at both phases of mc_clk,
+  // at points spread over the read lines. The pin changes just after a
+  // core_clk edge, so no other offset inside the cycle exists here. Every read
+  // in flight when the reset acts is dropped, and every read taken after it
+  // reaches the host.
+  task automatic read_port_phase_resets(input int trials);
+    int tags [$];
+    for (int i = 0; i < 16; i++)
+      tags.push_back(queue_write(make_line(mix_kind(1))));
+    wait_write_drain("lines for the read port resets");
+    read_drop_exact = 1'b1;
+    for (int trial = 0; trial < trials; trial++) begin
+      longint accepted_before;
+      longint done_before;
+      longint start_reads;
+      accepted_before = reads_accepted;
+      for (int i = tags.size() - 1; i > 0; i--) begin
+        int j;
+        int swap;
+        j = rnd_below(i + 1);
+        swap = tags[i];
+        tags[i] = tags[j];
+        tags[j] = swap;
+      end
+      for (int i = 0; i < 12; i++)
+        queue_read(tags[i]);
+      start_reads = accepted_before + 1 + rnd_below(4);
+      while (reads_accepted < start_reads) @(negedge core_clk);
+      repeat (rnd_below(4)) @(negedge core_clk);
+
+      // at a negedge, phase_mc tells whether the next core_clk edge is an mc_clk edge
+      do @(negedge core_clk); while (phase_mc != trial[0]);
+      if (!host_wr_ready)
+        fail("host_wr_ready low before a core reset with the write path idle");
+      core_phase_watch = 1'b1;
+      core_rst_drive = 1'b0;
+      repeat (16 + rnd_below(25)) @(negedge core_clk);
+      do @(negedge core_clk); while (phase_mc != trial[1]);
+      core_rst_drive = 1'b1;
+      while (core_rst_n == 1'b0 || core_in_reset) @(negedge core_clk);
+      done_before = reads_done;
+      accepted_before = reads_accepted;
+      wait_read_drain("reads after a core reset at each mc_clk phase");
+      core_phase_watch = 1'b0;
+      if (reads_accepted - accepted_before < 4 || reads_done - done_before < reads_accepted - accepted_before)
+        fail($sformatf("%0d reads taken and %0d delivered after a core reset, expected at least 4 and all of them",
+                       reads_accepted - accepted_before, reads_done - done_before));
+    end
+    read_drop_exact = 1'b0;
+  endtask
+
+  // core_rst_n is held for the shortest time allowed in mid-traffic, with a
+  // host that is reset with the block. The pin falls at both phases of
+  // mc_clk. The core_clk domain must act before the release can be seen, or
+  // a beat taken after the pin rises is lost.
+  task automatic shortest_core_resets();
+    bg_mix = 0;
+    traffic(1'b1);
+    for (int trial = 0; trial < 4; trial++) begin
+      wait_core(100 + rnd_below(40));
+      do @(negedge core_clk); while (phase_mc != trial[0]);
+      core_rst_drive = 1'b0;
+      repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+      core_rst_drive = 1'b1;
+    end
+    wait_core(200);
+    traffic(1'b0);
+    wait_write_drain("shortest core resets");
+    wait_read_drain("shortest core resets");
+  endtask
+
   task automatic test_core_reset();
     int tags [$];
     longint mark;
     longint accepted_before;
     start_with_dictionary();
-    if (read_stop) begin
-      read_stop_resets();
-      return;
-    end
+
+    step("memory read port through core resets at each mc_clk phase");
+    read_port_phase_resets(16);
+
+    step("memory reads stop while the core_clk domain is in reset");
+    read_resets_in_traffic();
+
+    step($sformatf("core resets of %0d cycles, the shortest allowed, in mid-traffic", CORE_RESET_CYCLES));
+    shortest_core_resets();
 
     step("framing errors cleared by a core reset");
     void'(queue_write(make_line(0), 1'b1));
@@ -2420,7 +2578,7 @@ module cmp_lane_tb;
     traffic(1'b1);
     for (int i = 0; i < 4; i++) begin
       wait_core(300 + rnd_below(200));
-      core_reset_pulse(3 + rnd_below(10));
+      core_reset_pulse(CORE_RESET_CYCLES + rnd_below(10));
     end
     wait_core(400);
     traffic(1'b0);
@@ -2540,7 +2698,6 @@ module cmp_lane_tb;
       end
 
       repeat (delay) @(negedge core_clk);
-      mc_drop_exact = 1'b1;
       mw_hold = 1'b1;
       mc_rst_drive = 1'b0;
       mc_rst_now = 1'b1;
@@ -2552,18 +2709,109 @@ module cmp_lane_tb;
       if (!mc_wr_valid || accepted_queue.size() == 0 || mc_wr_tag != accepted_queue[0].tag)
         fail($sformatf("mc_wr_valid %0d with line %h on the port as the mc reset acts, expected the oldest line",
                        mc_wr_valid, mc_wr_tag));
-      else begin
-        write_drop_tag = int'(mc_wr_tag);
-        accepted_queue[0].droppable = 1'b1;
+      else
         $display("note: mc_rst_n asserted %0d core cycles after a write beat, line %h on the port", delay, mc_wr_tag);
-      end
       repeat (2 * (1 + rnd_below(5))) @(negedge core_clk);
       mc_rst_drive = 1'b1;
       mw_hold = 1'b0;
       wait_write_drain("lines staged behind a dropped line");
-      mc_drop_exact = 1'b0;
-      write_drop_tag = -1;
+      if (write_drop_tag < 0)
+        fail("the mc reset dropped no line, although one was on the port");
     end
+  endtask
+
+  // Eight random words give a two-beat line before the first install, and
+  // at most six give a one-beat line.
+  function automatic logic [511:0] scattered_line(input int count);
+    logic [511:0] words;
+    int placed;
+    words = '0;
+    placed = 0;
+    while (placed < count) begin
+      int k;
+      k = rnd_below(16);
+      if (words[32*k +: 32] == 0) begin
+        words[32*k +: 32] = rnd() | 32'h0100_0000;
+        placed++;
+      end
+    end
+    return words;
+  endfunction
+
+  // meta_out_ready is held low, so the records of the first six lines fill
+  // the record queue and the record hold. The seventh line then waits at the
+  // head of staging. With one beat it never reaches the port, so it must
+  // leave after the reset with its record, ahead of the eighth. With two
+  // beats its first beat is taken, and the reset drops it.
+  task automatic full_hold_reset(input bit seventh_two);
+    int tags [$];
+    longint stored_before;
+    stored_before = lines_stored;
+    mo_hold = 1'b1;
+    wait_core(8);
+    for (int i = 0; i < 60; i++)
+      tags.push_back(queue_write(scattered_line((i == 6 && !seventh_two) ? 4 : 8)));
+    wait_core(3000 + rnd_below(8));
+    if (lines_stored - stored_before != 6 || mc_wr_valid || port_tag != (seventh_two ? tags[6] : -1))
+      fail($sformatf("record hold full: %0d lines stored, mc_wr_valid %0d, line %0d on the port, expected 6 lines and the seventh %s",
+                     lines_stored - stored_before, mc_wr_valid, port_tag, seventh_two ? "with its first beat taken" : "held back"));
+
+    mw_hold = 1'b1;
+    mc_rst_drive = 1'b0;
+    mc_rst_now = 1'b1;
+    repeat (10 + rnd_below(31)) @(negedge core_clk);
+    mc_rst_drive = 1'b1;
+    mc_rst_now = 1'b1;
+    @(negedge core_clk);
+    mw_hold = 1'b0;
+    wait_core(20 + rnd_below(20));
+    mo_hold = 1'b0;
+    wait_write_drain("lines behind a full record hold");
+    if (!seventh_two && !(mem_state.exists(tags[6]) && mem_state[tags[6]] == 2))
+      fail($sformatf("line %h, held back by the full record hold, was lost in an mc reset", 16'(tags[6])));
+  endtask
+
+  // One-beat lines at full rate follow an idle write path. The pin falls 0
+  // to 9 core cycles before the mc_clk edge that takes the first line into
+  // the empty staging, and mc_wr_ready is low from then on. A line taken at
+  // the second mc_clk edge after the pin never has mc_wr_valid high, so it
+  // must leave after the reset. Such a trial drops no line and shows
+  // mc_wr_valid at the first mc_clk edge after the reset.
+  task automatic staging_entry_resets(input int trials);
+    int tag;
+    int latency;
+    int hits;
+    tag = queue_write(scattered_line(3));
+    wait_write_drain("line timed for the staging trials");
+    latency = int'(store_cyc[tag] - accept_cyc[tag]);
+    hits = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      int first;
+      longint pin_cyc;
+      first = next_tag;
+      for (int i = 0; i < 6; i++)
+        void'(queue_write(scattered_line(1 + rnd_below(6))));
+      while (!(hw_busy && int'(hw_line.tag) == first && hw_beat != 0)) @(negedge core_clk);
+
+      // the first beat is taken one mc_clk cycle after the line enters staging
+      pin_cyc = hw_first_cyc + latency - 2 - rnd_below(10);
+      while (cyc < pin_cyc) @(negedge core_clk);
+      mw_hold = 1'b1;
+      mc_rst_drive = 1'b0;
+      mc_rst_now = 1'b1;
+      repeat (8 + rnd_below(17)) @(negedge core_clk);
+      mc_rst_drive = 1'b1;
+      mc_rst_now = 1'b1;
+      @(negedge core_clk);
+      mw_hold = 1'b0;
+      wait_write_drain("lines around an mc reset at the staging entry");
+      if (write_drop_tag < 0 && mc_release_valid)
+        hits++;
+    end
+    $display("note: %0d of %0d mc resets took a line into empty staging as the reset passed its synchronizer",
+             hits, trials);
+    if (hits == 0)
+      fail("no mc reset took a line into empty staging as the reset passed its synchronizer");
   endtask
 
   task automatic test_mc_reset();
@@ -2572,6 +2820,15 @@ module cmp_lane_tb;
 
     step("mc reset with a line on the write port and the next one staged");
     staged_line_reset();
+
+    step("mc reset with the record hold full and a one-beat line held back in staging");
+    full_hold_reset(1'b0);
+
+    step("mc reset with the record hold full and a two-beat line on the port");
+    full_hold_reset(1'b1);
+
+    step("mc reset as a line enters empty staging");
+    staging_entry_resets(48);
 
     step("resets in mid-traffic");
     train(768);
@@ -3554,7 +3811,6 @@ module cmp_lane_tb;
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    read_stop = $test$plusargs("read_stop");
     rng_state = 32'h9e37_79b9 ^ 32'(seed * 7919);
     if (rng_state == 0)
       rng_state = 32'h1;
