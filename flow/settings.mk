@@ -106,9 +106,9 @@ export ECO_HOLD_TARGET = 5
 export ECO_HOLD_MARGIN = 8
 # An endpoint that repair_timing leaves under the target gets this delay cell in front of its pin.
 export ECO_DELAY_CELL = HB1xp67_ASAP7_75t_L
-# Register clock pins over this slew at FF get a clock buffer beside them. The base grade's pins
-# pass sign-off as built, so its bar stands above any slew and its routed database stays as it was.
-export ECO_CLOCK_SLEW_PS = 1000
+# Register clock pins over this slew at FF get a clock buffer beside them. Sign-off's limit is 60 ps
+# at TT, and in run R24 a spare register far from its leaf's other sinks read 86.2 ps.
+export ECO_CLOCK_SLEW_PS = 55
 # Cells with more setup slack than ECO_LEAKAGE_SLACK_PS at SS take their higher-Vt twin, and any
 # path that falls under ECO_LEAKAGE_FLOOR_PS gets its cells back. 0 leaves every Vt as routed.
 export ECO_LEAKAGE_SLACK_PS = 0
