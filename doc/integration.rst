@@ -4,15 +4,22 @@ Integration notes
 cmp_lane is one inline compression lane of a CXL memory expander, and the
 chip places four copies of it. It is a flat hard block in ASAP7, with a die
 of 267.786 x 179.280 um and a core of 263.466 x 174.960 um. It holds ten SRAM
-macros and 82,227 standard cells after routing in run R20, taps in and fill
+macros and 82,470 standard cells after routing in run R24, taps in and fill
 left out. It runs on core_clk at 1.0 GHz and makes mc_clk (500 MHz) and
 meta_clk (250 MHz) from it on the block. The host port faces west, the
 memory-controller port east and the metadata port north.
 
-Release 1.5 holds three designs of one RTL, each laid out anew from an empty
-build folder: the base grade (run R20), the fast grade (run R23) and the
-compact derivative (run R22). All three are signed off at release 1.5: the
-full sign-off runs of R20, R22 and R23 ended in SIGNOFF PASS. The views of each design come
+Release 1.6 holds three designs of one RTL, each laid out anew from an empty
+build folder with the design of commit ae6d7c4, which carries the memory
+port reset mends: the base grade (run R24), the fast grade (run R25) and the
+compact derivative (run R26). The full sign-off runs of R25 and R26 ended in
+SIGNOFF PASS, so the fast grade and the compact derivative are signed off at
+release 1.6. The base grade is not. R24's sign-off run ended in SIGNOFF FAIL
+on its clocks check, which found 86.2 ps of clock slew at TT on the clock
+pin of one spare register (spare_core_clk_reg5) in both modes, where the
+limit is 60 ps. Its other 27 checks passed. The flow's ECO stage now puts a
+clock buffer beside such a pin in the base grade too, as in the other two
+designs, and that build has not been run. The views of each design come
 from its run's final database. Every figure below names its run, and the
 sections before Fast speed grade describe the base grade. Pin spans and
 strap counts were read from each final database with
@@ -81,11 +88,11 @@ Pins
 
 Signal pins lie on M4 on the west and east edges and on M5 on the north and
 south edges. The data buses keep their bit order along the edge. The spans
-below are die coordinates from run R20's final database, and the LEF is the
+below are die coordinates from run R24's final database, and the LEF is the
 reference.
 
 =====  =====  ======================================  ====  ====================
-edge   layer  ports                                   pins  span in run R20, um
+edge   layer  ports                                   pins  span in run R24, um
 =====  =====  ======================================  ====  ====================
 west   M4     host write and read                     295   y 70.3 to 101.7
 east   M4     memory write and read, phase_mc         552   y 73.5 to 126.4
@@ -114,15 +121,15 @@ registers see the same edge as the block's.
 ========  ======  =======  ======  ================================
 clock     min ps  mean ps  max ps  insertion limit, ps
 ========  ======  =======  ======  ================================
-core_clk  213.4   252.9    281.5   350
-mc_clk    240.4   263.2    273.5   420, dividing gate included
-meta_clk  244.8   268.4    288.0   420, dividing gate included
+core_clk  206.7   249.7    281.6   350
+mc_clk    238.2   258.3    268.2   420, dividing gate included
+meta_clk  211.1   234.4    256.1   420, dividing gate included
 ========  ======  =======  ======  ================================
 
-The figures are those of run R20 from ``make clock-report`` on the final
+The figures are those of run R24 from ``make clock-report`` on the final
 database with its SPEF, at SS and without the OCV derates, over every
 register and SRAM clock pin of the domain (11,118 registers and 8 SRAMs on
-core_clk, 1,474 registers on mc_clk, 610 registers and 2 SRAMs on meta_clk).
+core_clk, 1,475 registers on mc_clk, 610 registers and 2 SRAMs on meta_clk).
 They count from the clock mux input at the core_clk pin, so the chip's
 driver of the pin is left out. The limit on skew is 80 ps within each domain
 and on every path among core_clk, mc_clk and meta_clk.
@@ -130,19 +137,19 @@ and on every path among core_clk, mc_clk and meta_clk.
 =========  =========  =========  ================
 launch     capture    skew, ps   limit, ps
 =========  =========  =========  ================
-core_clk   core_clk   50.2       80
-core_clk   mc_clk     17.8       80
-core_clk   meta_clk   27.2       80
-mc_clk     core_clk   7.9        80
+core_clk   core_clk   58.5       80
+core_clk   mc_clk     19.9       80
+core_clk   meta_clk   26.7       80
+mc_clk     core_clk   9.5        80
 mc_clk     mc_clk     13.2       80
-mc_clk     meta_clk   5.5        80
-meta_clk   core_clk   30.4       80
-meta_clk   meta_clk   20.9       80
+mc_clk     meta_clk   30.4       80
+meta_clk   core_clk   26.4       80
+meta_clk   meta_clk   23.4       80
 =========  =========  =========  ================
 
 The clock report (build/flow/reports/clock_report.rpt) gives the pins of
 each worst figure. The divider's rising edges were simulated on the base
-grade's RTL in run R20's own checks (``make check-divider``): every meta_clk
+grade's RTL in run R24's own checks (``make check-divider``): every meta_clk
 edge fell on an mc_clk edge and every mc_clk edge on a core_clk edge, with
 the first edges at E+2 and E+4 as below, and the check passed. Its bad case,
 a meta_clk enable decoded one count early, failed as it must.
@@ -180,8 +187,8 @@ block.
 
 scan_clk is used only in test. test_mode selects it at the core_clk and
 ring_clk muxes and opens both dividing gates and every other clock gate, so
-every register shifts on scan_clk. In run R20 sign-off measured a mean
-scan_clk arrival of 325.7 ps at the port registers at SS.
+every register shifts on scan_clk. In run R24 sign-off measured a mean
+scan_clk arrival of 329.2 ps at the port registers at SS.
 
 Resets
 ------
@@ -263,9 +270,9 @@ phase_mc, phase_meta                        core_clk  400 ps     600 ps     east
 every port in shift mode                    scan_clk  4,000 ps   6,000 ps   all
 ==========================================  ========  =========  =========  ===========
 
-In run R20 sign-off measured the mean clock arrival at the port registers
-at SS as 270.1 ps for core_clk, 280.1 ps for mc_clk, 285.0 ps for
-meta_clk and 141.6 ps for ring_clk.
+In run R24 sign-off measured the mean clock arrival at the port registers
+at SS as 267.6 ps for core_clk, 276.1 ps for mc_clk, 252.2 ps for
+meta_clk and 140.9 ps for ring_clk.
 
 The block's constraints time every input as driven by a BUFx4_ASAP7_75t_R
 and every output into 10 fF. The Liberty models carry no driver, so the
@@ -296,7 +303,7 @@ Power
 
 The supply pins are the VDD and VSS straps on M8 (horizontal) and M9
 (vertical). They are 1.6 um wide, and each 21.6 um of the block holds one
-VDD and one VSS strap 0.8 um apart. In run R20 that gave 12 VDD and 13 VSS
+VDD and one VSS strap 0.8 um apart. In run R24 that gave 12 VDD and 13 VSS
 straps on M9 and 8 of each on M8. The chip routes across the block on M8 and
 M9 in the rest of each 21.6 um, keeping the wide-metal spacing to the straps.
 
@@ -320,10 +327,10 @@ chip grid above the block may use only what the block leaves.
 rail  drop       limit     left to the levels above
 ====  =========  ========  ================================
 VDD   1.19%      2%        0.81%
-VSS   1.11%      2%        0.89%
+VSS   1.61%      2%        0.39%
 ====  =========  ========  ================================
 
-These are run R20's sign-off figures (8.31 mV on VDD, 7.78 mV on VSS),
+These are run R24's sign-off figures (8.33 mV on VDD, 11.30 mV on VSS),
 static, at TT with the 90.4 mW of the workload run, 58.3 mW of it in the
 SRAMs. They assume an ideal supply at every M9 strap, so the chip must
 connect every one of them.
@@ -336,36 +343,36 @@ Each chain stays within one clock domain, so none needs a lock-up latch, and
 no chain ends on the first stage of a synchronizer.
 
 =====  ========  ================
-chain  domain    registers, R20
+chain  domain    registers, R24
 =====  ========  ================
 0      core_clk  2,223
 1      core_clk  2,224
 2      core_clk  2,223
 3      core_clk  2,224
 4      core_clk  2,224
-5      mc_clk    1,474
+5      mc_clk    1,475
 6      meta_clk  610
 7      ring_clk  189
-total            13,391
+total            13,392
 =====  ========  ================
 
 Each chain ends on registers chosen by name (SCAN_FIXED_ENDS), so the ends
 do not follow the placement. In every grade chain 7 ends on
 u_reg_ring.write_raw_only, which the sign-off configuration names in a
 crossing entry. The scan flops have an inverted output only, so a chain with
-an odd number of registers (chains 0 and 2 in run R20) delivers its scan_in
-inverted at scan_out. Each scan_out is driven by the last register of its
-chain in every mode, so it toggles in functional operation as well.
+an odd number of registers (chains 0, 2, 5 and 7 in run R24) delivers its
+scan_in inverted at scan_out. Each scan_out is driven by the last register
+of its chain in every mode, so it toggles in functional operation as well.
 
 Shifting needs test_mode and scan_en high and scan_clk at up to 100 MHz.
-The longest chain needs 2,224 shifts in run R20, which is 22.2 us at
+The longest chain needs 2,224 shifts in run R24, which is 22.2 us at
 100 MHz. The shift mode SDC holds test_mode and scan_en at 1 and times every
 input and output with 4,000 ps outside the block on scan_clk, with 300 ps of
 setup uncertainty and 8 ps of hold uncertainty. The func mode SDC holds
 test_mode and scan_en at 0, so the chip must keep them low in functional
 operation.
 
-In run R20 ``make check-scan`` traced all eight chains on the final
+In run R24 ``make check-scan`` traced all eight chains on the final
 database and shifted each one in a gate-level simulation of its shift path.
 Its bad case, chain 3 with one register bypassed, failed as it must.
 
@@ -373,7 +380,7 @@ Metal-only ECO
 --------------
 
 Every grade carries the spare cells of the specification (Spare cells), and
-in release 1.5 none of them is used. Run R20's final database holds 66
+in release 1.6 none of them is used. Run R24's final database holds 66
 islands with 792 gates (66 each of AND2, AO22, AOI21, AOI22, BUF, NAND2,
 NOR2, OAI21, OR2 and TIEHI, and 132 INV), all with open outputs, and 34 spare
 registers (16 on core_clk, 4 on mc_clk, 8 on meta_clk and 6 on ring_clk).
@@ -388,13 +395,13 @@ configuration (signoff/cmp_lane_eco.toml) stay in the tree, and they run at
 commit 7c7f5c1, where ``make final`` and then ``make eco-final`` rebuild
 release 1.1's base and its ECO.
 
-A metal ECO on release 1.5's base grade would take the following:
+A metal ECO on release 1.6's base grade would take the following:
 
 - Bring back the metal-only ECO targets of 7c7f5c1's Makefile (eco-patch,
   eco-final and the slack report). Their base RTL becomes the files of
   design.json, and the change becomes a new patch against those files,
   because they already carry release 1.1's change.
-- Derive the patch from run R20's routed database and give the new nets a
+- Derive the patch from run R24's routed database and give the new nets a
   prefix of their own (ECO_PREFIX). The islands were sized for one gate of
   each type within about 20 um.
 - Sign off with a configuration like signoff/cmp_lane_eco.toml, whose
@@ -408,10 +415,9 @@ Fast speed grade
 The fast grade runs core_clk at 900 ps (1.11 GHz) with the base grade's
 function. Its LEF has the same outline and the same 1,024 pins, each on the
 same layer and rectangle and in the same order, as the base grade's, so
-either grade drops into the same place (R21's hand-off LEF against R20's
-with scripts/lef_pins.py, the check of ``make lef-pins``; R23 keeps R21's
-outline and pins). The views come
-from run R23's database into ``build/fast/handoff/`` (``make GRADE=fast
+either grade drops into the same place (R25's hand-off LEF against R24's
+with scripts/lef_pins.py, the check of ``make lef-pins``). The views come
+from run R25's database into ``build/fast/handoff/`` (``make GRADE=fast
 handoff``), with the grade's own SDC per mode.
 
 ==========================================  ========  =========  =========
@@ -428,38 +434,36 @@ phase_mc, phase_meta                        core_clk  360 ps     540 ps
 
 mc_clk and meta_clk are divided on the block as in the base grade (1.8 and
 3.6 ns), and ring_clk and scan_clk stay at 10 ns. Setup uncertainty is 27,
-54 and 108 ps, hold uncertainty 8 ps. In R23's sign-off run the mean
-clock arrival at the port registers at SS was 267.9 ps for core_clk,
-284.7 ps for mc_clk and 256.3 ps for meta_clk. R23's clock report gives the
-latest register clock pins at 276.1 ps (core_clk), 277.7 ps (mc_clk) and
-262.1 ps (meta_clk), with 55.0 ps of skew at worst.
+54 and 108 ps, hold uncertainty 8 ps. In R25's sign-off run the mean
+clock arrival at the port registers at SS was 281.0 ps for core_clk,
+290.1 ps for mc_clk and 293.4 ps for meta_clk. R25's clock report gives the
+latest register clock pins at 302.1 ps (core_clk), 282.4 ps (mc_clk) and
+288.3 ps (meta_clk), with 56.5 ps of skew at worst.
 
 Each SRAM's clock is gated by its chip enable inside its wrapper, so a
 macro is clocked only in cycles with ce high. These ten gates are not opened
 by test_mode or scan_en, and in every mode a macro sees an edge only when its
 ce is high. No scan register lies behind them, and the ports and their
-timing do not change. Run R23's sign-off figures at TT on test=workload are
+timing do not change. Run R25's sign-off figures at TT on test=workload are
 83.6 mW, 48.6 mW of it in the SRAMs, 37.8 mW of which is the specification's
-fixed macro power, and 1.379 mW of leakage. Power that follows the workload
+fixed macro power, and 1.380 mW of leakage. Power that follows the workload
 also follows the SRAMs' ce duty, so a lane that reads and writes more often
 draws more than these figures. The static IR drop:
 
 ====  =========  ========  ================================
 rail  drop       limit     left to the levels above
 ====  =========  ========  ================================
-VDD   1.45%      2%        0.55%
+VDD   1.27%      2%        0.73%
 VSS   1.20%      2%        0.80%
 ====  =========  ========  ================================
 
 The chip grid above the fast grade's M8 and M9 pins may therefore drop only
-0.55% on VDD. Hold is +8.5 ps at worst in sign-off, at FF in both modes. In
-run R23 every worst figure of ``make GRADE=fast handoff-readback`` came within
-0.4 ps of sign-off's.
-
-Run R21, the fast grade's first layout of release 1.5, failed sign-off on
-one memory read input by 1.1 ps of hold at FF in shift mode, which the ECO
-stage had timed against a later port reference register. Run R23 took R21's
-routed database through the corrected ECO stage (record "Reset repairs").
+0.73% on VDD. Hold is +8.3 ps at worst in sign-off, at FF in both modes. In
+run R25 every worst figure of ``make GRADE=fast handoff-readback`` came within
+0.1 ps of sign-off's, except setup at FF in func mode. That path, from
+host_rd_ready, reads back 217.6 ps against sign-off's 215.7 ps, because the
+views and sign-off refer the port to different registers at FF (Estimates
+and open items).
 
 Compact derivative
 ------------------
@@ -467,7 +471,7 @@ Compact derivative
 The compact derivative is the block on a smaller die for the expander's
 cost-down part. It has the base grade's function, clocks, port budgets and
 limits, with the fast grade's gated SRAM wrappers, at 1.0 GHz. Its views
-come from run R22's database into ``build/compact/handoff/`` (``make
+come from run R26's database into ``build/compact/handoff/`` (``make
 GRADE=compact handoff``), with the base grade's SDC per mode. The port
 budgets, clocks, resets, scan chains and ring are those of the sections
 above.
@@ -478,11 +482,11 @@ the new LEF. Every one of the 1,022 signal pins is on the edge and layer
 where the base grade has it, in release 1.1's order along the edge and at
 the same spacing from its neighbours, so a neighbour's routing keeps its
 order and only the positions move (``make GRADE=compact lef-pins-order``).
-The spans are R22's hand-off LEF, pin centres along the edge from the die's
+The spans are R26's hand-off LEF, pin centres along the edge from the die's
 south-west corner:
 
 =====  =====  ====  ===============  =================  ====================  =========
-edge   layer  pins  first pin        last pin           span in run R22, um   pitch, um
+edge   layer  pins  first pin        last pin           span in run R26, um   pitch, um
 =====  =====  ====  ===============  =================  ====================  =========
 west   M4     295   host_rd_data[0]  host_wr_data[127]  y 66.396 to 97.788    0.096
 east   M4     552   mc_rd_last       mc_rd_data[255]    y 55.644 to 108.540   0.096
@@ -494,27 +498,27 @@ The pitch is the common one, and each edge keeps the base grade's few wider
 gaps between groups (3.264 um on the west edge, 3.072 um on the north edge
 and 6.528 um on the south edge). The power grid keeps the base grade's
 layers, widths and pitches, with the M8 and M9 straps as the supply pins (in
-run R22, 11 VDD and 12 VSS straps on M9 and 8 of each on M8), and one more
+run R26, 11 VDD and 12 VSS straps on M9 and 8 of each on M8), and one more
 M7 pair up the centre channel over the core_clk root.
 
-In run R22's sign-off the mean clock arrival at the port registers at SS was
-281.2 ps for core_clk, 288.5 ps for mc_clk and 261.0 ps for meta_clk. R22's
-clock report gives the latest register clock pins at 294.2 ps (core_clk),
-282.1 ps (mc_clk) and 266.2 ps (meta_clk), with 55.2 ps of skew at worst.
-Its figures at TT on test=workload are 75.8 mW, 44.1 mW of it in the SRAMs,
-34.0 mW of which is the specification's fixed macro power, and 1.374 mW of
+In run R26's sign-off the mean clock arrival at the port registers at SS was
+273.8 ps for core_clk, 273.6 ps for mc_clk and 268.0 ps for meta_clk. R26's
+clock report gives the latest register clock pins at 307.4 ps (core_clk),
+268.2 ps (mc_clk) and 265.5 ps (meta_clk), with 62.0 ps of skew at worst.
+Its figures at TT on test=workload are 76.0 mW, 44.1 mW of it in the SRAMs,
+34.0 mW of which is the specification's fixed macro power, and 1.376 mW of
 leakage. The static IR drop:
 
 ====  =========  ========  ================================
 rail  drop       limit     left to the levels above
 ====  =========  ========  ================================
-VDD   1.42%      2%        0.58%
-VSS   1.16%      2%        0.84%
+VDD   1.51%      2%        0.49%
+VSS   1.10%      2%        0.90%
 ====  =========  ========  ================================
 
-In sign-off, hold is +4.8 ps at worst in func mode and +0.1 ps in shift
-mode, both at FF, the latter from scan_in[3] into an SI pin. The hand-off
-SDC and Liberty read back +4.2 ps and +0.2 ps.
+In sign-off, hold is +7.7 ps at worst in both modes, at FF, on a scan shift
+path into an SI pin. ``make GRADE=compact handoff-readback`` reads back
++7.7 ps in both modes.
 
 Estimates and open items
 ------------------------
@@ -527,23 +531,24 @@ Estimates and open items
   is registered next to its pins.
 - The kit has no sign-off deck, so sign-off runs the flow's KLayout deck,
   and on a die of this size it checks a fifth of the windows of 10 um, drawn
-  with a weight on signal wires. Runs R20 and R23 drew 98 of 486 windows
-  and run R22 85 of 425, each with 0 markers. Markers in the rules that
-  stock blocks break too are not judged (18 or 19 rules, about 40,000 to
-  47,000 markers a draw).
-- LVS was clean in runs R20, R22 and R23 without device extraction, because
+  with a weight on signal wires. Runs R24 and R25 drew 98 of 486 windows
+  and run R26 85 of 425, each with 0 markers. Markers in the rules that
+  stock blocks break too are not judged (17 or 18 rules, about 39,500 to
+  47,200 markers a draw).
+- LVS was clean in runs R24, R25 and R26 without device extraction, because
   the kit has no device deck. Sign-off held each cell's layout to its
   library's and traced the GDS's metal and vias to every cell pin. The SRAMs
   are black boxes with their LEF pins in both DRC and LVS.
-- Hold is met in both modes at every corner in run R20, and thinnest at FF
-  (+8.1 ps in both modes) on a scan shift path into an SI pin.
+- Hold is met in both modes at every corner in run R24, and thinnest at FF
+  (+5.8 ps in both modes) on a path into a D pin, from
+  u_dec_unpack.grp_field[36] to g_dec[2].u_dec_lane.pipe_field[4].
 - The hand-off SDC of each mode serves both corners, so each port's delays
   are referenced to one register clock pin per clock, the register nearest
   the domain's mean clock arrival at SS and at FF at once. Sign-off picks
   that register for each corner, so a port path in the views can differ
   from sign-off by that register's distance from the mean at a corner. In
-  run R20 every worst setup and hold figure of ``make handoff-readback``, in
-  both modes and at both corners, came within 0.2 ps of sign-off's.
+  run R24 every worst setup and hold figure of ``make handoff-readback``, in
+  both modes and at both corners, came within 0.3 ps of sign-off's.
 - The flow's ECO stage repairs hold, slew and capacitance on the routed
   database and routes the changed nets again. Its detailed route once
   stopped with DRT-1231 on scan pins of untouched flops, because the router

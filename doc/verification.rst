@@ -13,9 +13,9 @@ Bench runs
 
 One bench serves the base grade, the fast grade and the compact derivative.
 Each run is named by its plusargs. All twelve pass on each design's RTL, in
-2.4 s (base), 3.3 s (fast) and 3.2 s (compact) of simulation together by the
-check's figure rtl_simulation_s, against 40 s (``signoff run --only bench``
-on each configuration at 508fcf6).
+2.88 s (base), 3.02 s (fast) and 2.92 s (compact) of simulation together by
+the check's figure rtl_simulation_s, against 40 s (the full sign-off runs of
+R24, R25 and R26 at 658ca53).
 
 ===================  ==========================================================
 run                  what it covers
@@ -186,20 +186,25 @@ others are seen by the per-edge port check.
 Mutants and coverage
 --------------------
 
-The default draw's figures below are from run R20's sign-off run on the base
-grade at 508fcf6 (runs/r20/signoff.txt); run R22 drew the same mutants,
-with the same result, and run R23 on the fast grade the same draw with 19 of 20 caught in control logic. The seed-2 draw (``signoff run
-signoff/cmp_lane.toml --only mutants --seed 2``) was last run at 324ae99, on
-release 1.0's RTL and bench, and not on release 1.5.
+The default draw's figures below are from run R24's sign-off run on the base
+grade at 658ca53 (runs/r24/signoff.txt). Run R26 on the compact derivative
+gave the same figures, and run R25 on the fast grade caught 28 of 30 and all
+20 in control logic. The seed-2 draw (``signoff run signoff/cmp_lane.toml
+--only mutants --seed 2``) was last run at 324ae99, on release 1.0's RTL
+and bench, and not since.
 
 =========================  ==============  ==============  =====
 figure                     default draw    seed 2          bar
 =========================  ==============  ==============  =====
 mutants, all modules       28 of 30        27 of 30        26
-mutants, control logic     18 of 20        18 of 20        14
-lines                      1,056 of 1,057                  90%
-branches                   460 of 463                      90%
+mutants, control logic     19 of 20        18 of 20        14
+lines                      1,064 of 1,065                  90%
+branches                   465 of 470                      90%
 =========================  ==============  ==============  =====
+
+The branches left uncovered in R24 include the test_mode bypass of the core
+reset's mc_clk register (rtl/clk_rst.sv lines 114 and 115) and of the
+synchronizers (rtl/rst_sync.sv line 18), since no bench run sets test_mode.
 
 Before those bench changes, at a5692cc, the default draw gave the same
 mutant figures and the seed-2 draw caught 25 of 30 over all modules, under
@@ -231,7 +236,8 @@ Default draw:
 - ``enc_lane.sv:117``, ``~change`` inverted in lane 0. The changed term only
   matters where the entry's bits 10..8 are 7, and a way-2 entry always has
   them equal to 2 or holds zero.
-- ``sampler.sv:135``, ``!table_valid`` stuck at 0. The term matters only when
+- ``sampler.sv:135``, ``!table_valid`` stuck at 0 (a survivor of release
+  1.5's draws, not among R24's survivors). The term matters only when
   a row reaches the table output while table_valid and table_ready are both
   low. In step 3 table_ready rises one core cycle after the freeze, at least
   two meta_clk edges before the first row, and nothing lowers it before that

@@ -4,7 +4,7 @@ Runs
 Every run of the flow that decided something, in order. WNS and TNS are
 core_clk setup at SS with 5% derates and 3% uncertainty, hold is the worst
 hold slack of any clock, both in ps. Placement runs use estimated parasitics
-and ideal clocks. The figures of runs R3, R6, R8, R11, R13 to R15 and R17 to R23 are their sign-off runs', on
+and ideal clocks. The figures of runs R3, R6, R8, R11, R13 to R15 and R17 to R26 are their sign-off runs', on
 extracted parasitics: WNS at SS in func mode, hold the worst of both modes at
 SS, TT and FF. A dash is a figure that the stage does not give.
 
@@ -38,6 +38,9 @@ R20    35b28b8  GDS, sign-off    16.4    0        8.1    0         0      11,069
 R21    35b28b8  GDS, sign-off    12.0    0        -1.1   0         0      11,095    53.2%
 R22    35b28b8  GDS, sign-off    4.3     0        0.1    0         0      11,012    63.2%
 R23    35b28b8  GDS, sign-off    12.0    0        8.5    0         0      11,102    53.2%
+R24    e059b59  GDS, sign-off    10.0    0        5.8    0         0      11,097    53.2%
+R25    e059b59  GDS, sign-off    6.3     0        8.3    0         0      11,053    53.1%
+R26    e059b59  GDS, sign-off    6.5     0        7.7    0         0      11,012    63.2%
 =====  =======  ===============  ======  =======  =====  ========  =====  ========  =====
 
 - P1: the first placement of the full RTL. Record "First placement".
@@ -166,6 +169,17 @@ R23    35b28b8  GDS, sign-off    12.0    0        8.5    0         0      11,102
   through the ECO stage of 3a62039, which reads the parasitics before the
   constraints, then the fast grade's full sign-off run, own checks and views.
   ``--release`` runs followed the sign-off runs. Record "Reset repairs".
+- R24 to R26 are release 1.6, each design laid out anew with the memory
+  port reset mends (the RTL column gives the commit of that RTL; the layouts
+  were made at ae6d7c4, whose RTL is the same). R24 (base grade), R25 (fast
+  grade) and R26 (compact derivative): ``make final THREADS=4`` side by
+  side on fresh clones beside the locked files, then the full sign-off run
+  with ``--record``, the own checks and the hand-off views at 658ca53
+  (bench and documents only). R25 and R26 ended in SIGNOFF PASS. R24 failed
+  the clock slew at one spare register's clock pin (86.2 ps at TT against
+  60). R24's session of 7_4_eco_slow_shift was killed for memory and
+  started again. No ``--release`` run was made. Record "Memory port reset
+  mends".
 - E8 is the leakage step tried on a copy of R14's routed database. Record
   "Fast grade power".
 - E1 to E4 are trials of the ECO stage on a copy of R3's routed database,

@@ -7,19 +7,19 @@ cmp_lane,bench_raw_only_enc_latency_cycles,14
 cmp_lane,bench_raw_only_wr_cycles_per_line,4
 cmp_lane,bench_rd_cycles_per_line,4
 cmp_lane,bench_wr_cycles_per_line,4
-cmp_lane,cell_area_um2,11069.3
+cmp_lane,cell_area_um2,11096.9
 cmp_lane,core_area_um2,46096
 cmp_lane,die_area_um2,48008.7
 cmp_lane,excepted_endpoints,248
 cmp_lane,exceptions,20
-cmp_lane,hold_slack_ns,0.00807
+cmp_lane,hold_slack_ns,0.005799
 cmp_lane,max_delays_ns,17
 cmp_lane,period_ns,1
-cmp_lane,power_mw,90.3925
-cmp_lane,setup_slack_ns,0.016405
-cmp_lane,synth_cells,65319
-cmp_lane,timed_endpoints,58014
-cmp_lane,wire_length_um,553000
+cmp_lane,power_mw,90.449
+cmp_lane,setup_slack_ns,0.010015
+cmp_lane,synth_cells,65375
+cmp_lane,timed_endpoints,58018
+cmp_lane,wire_length_um,552880
 cmp_lane_compact,bench_dec_latency_cycles,8
 cmp_lane_compact,bench_enc_latency_cycles,14
 cmp_lane_compact,bench_install_rd_hold_cycles,146
@@ -28,19 +28,19 @@ cmp_lane_compact,bench_raw_only_enc_latency_cycles,14
 cmp_lane_compact,bench_raw_only_wr_cycles_per_line,4
 cmp_lane_compact,bench_rd_cycles_per_line,4
 cmp_lane_compact,bench_wr_cycles_per_line,4
-cmp_lane_compact,cell_area_um2,11012.4
+cmp_lane_compact,cell_area_um2,11011.9
 cmp_lane_compact,core_area_um2,38634
 cmp_lane_compact,die_area_um2,40387.3
 cmp_lane_compact,excepted_endpoints,248
 cmp_lane_compact,exceptions,20
-cmp_lane_compact,hold_slack_ns,0.000117
+cmp_lane_compact,hold_slack_ns,0.007743
 cmp_lane_compact,max_delays_ns,17
 cmp_lane_compact,period_ns,1
-cmp_lane_compact,power_mw,75.8167
-cmp_lane_compact,setup_slack_ns,0.00425
-cmp_lane_compact,synth_cells,65339
-cmp_lane_compact,timed_endpoints,58034
-cmp_lane_compact,wire_length_um,553174
+cmp_lane_compact,power_mw,75.9731
+cmp_lane_compact,setup_slack_ns,0.006533
+cmp_lane_compact,synth_cells,65395
+cmp_lane_compact,timed_endpoints,58038
+cmp_lane_compact,wire_length_um,554080
 cmp_lane_eco,bench_dec_latency_cycles,8
 cmp_lane_eco,bench_enc_latency_cycles,13
 cmp_lane_eco,bench_install_rd_hold_cycles,146
@@ -70,16 +70,16 @@ cmp_lane_fast,bench_raw_only_enc_latency_cycles,14
 cmp_lane_fast,bench_raw_only_wr_cycles_per_line,4
 cmp_lane_fast,bench_rd_cycles_per_line,4
 cmp_lane_fast,bench_wr_cycles_per_line,4
-cmp_lane_fast,cell_area_um2,11102.1
+cmp_lane_fast,cell_area_um2,11052.7
 cmp_lane_fast,core_area_um2,46096
 cmp_lane_fast,die_area_um2,48008.7
 cmp_lane_fast,excepted_endpoints,248
 cmp_lane_fast,exceptions,20
-cmp_lane_fast,hold_slack_ns,0.008451
+cmp_lane_fast,hold_slack_ns,0.008305
 cmp_lane_fast,max_delays_ns,16.3
 cmp_lane_fast,period_ns,0.9
-cmp_lane_fast,power_mw,83.644
-cmp_lane_fast,setup_slack_ns,0.011964
-cmp_lane_fast,synth_cells,65339
-cmp_lane_fast,timed_endpoints,58034
-cmp_lane_fast,wire_length_um,557091
+cmp_lane_fast,power_mw,83.5843
+cmp_lane_fast,setup_slack_ns,0.006262
+cmp_lane_fast,synth_cells,65395
+cmp_lane_fast,timed_endpoints,58038
+cmp_lane_fast,wire_length_um,557741

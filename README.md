@@ -15,125 +15,87 @@ mc_clk and meta_clk made on the block by dividing clock gates (2:1 and 4:1),
 ring_clk for the register ring and scan_clk, ten SRAM macros and about
 65,000 standard cells after synthesis.
 
-![final layout of the base grade by unit, run R20](runs/layout_units.png)
+![final layout of the base grade by unit, run R24](runs/layout_units.png)
 
-The picture is the final layout of the base grade (run R20) with fill
+The picture is the final layout of the base grade (run R24) with fill
 hidden, each cell coloured by the unit it belongs to. Cells whose names
 don't show their unit take the unit of their neighbours on small nets, so
 the borders are approximate. runs/layout.png shows the same layout with its
 metal.
 
-Status: release 1.5 holds the three designs, each laid out anew with the
-reset repairs: the base grade (design of commit 35b28b8, run R20), the fast
-grade (commit 3a62039, run R23) and the compact derivative (35b28b8, run
-R22). Each was built in a fresh clone beside the locked files, and its full
-sign-off run with ``--record`` ended in SIGNOFF PASS with 28 checks, the lock
-check among them, with the own checks and the hand-off views passing.
-The ``--release`` run of each then ended in SIGNOFF PASS with 29 checks,
-record included (runs/r20/release.txt, runs/r22/release.txt,
-runs/r23/release.txt). The runs are in the record "Reset repairs" and
-runs/r20, runs/r22 and runs/r23.
+Status: release 1.6 holds the three designs, each laid out from an empty
+build folder at commit ae6d7c4 in a fresh clone beside the locked files:
+the base grade (run R24), the fast grade (run R25) and the compact
+derivative (run R26). The full sign-off runs of the fast grade and the
+compact derivative ended in SIGNOFF PASS with 28 checks, the lock check
+among them, with their own checks and hand-off views passing. The base
+grade's run failed one check: the clock slew at one spare register's clock
+pin (spare_core_clk_reg5, 86.2 ps at TT against 60, in both modes). Every
+other check of R24, its own checks and its views passed. The ECO stage's
+buffer beside such a pin, which the other two designs already had, is now
+on for the base grade too (ECO_CLOCK_SLEW_PS in flow/settings.mk), and a
+base build with it has not been run. No ``--release`` run was made in
+release 1.6. The record "Memory port reset mends" under runs/ gives the
+runs.
 
-## Release 1.5: reset repairs
-
-Release 1.5 mends the reset faults that every earlier release carries, all
-but one case (below), and lays out each design once with all of the mends. The record "Reset repairs"
-under runs/ gives the runs and the bench results before and after.
-
-- An mc_clk domain reset dropped both lines of mc_if's write staging, so a
-  line whose first beat had never reached the memory port was lost with its
-  record. It now drops the head line only, and the line behind it leaves
-  after the reset.
-- host_wr_ready, host_rd_valid, meta_in_ready and meta_out_valid were
-  registers that the reset behind them cleared only at the edge where it
-  acts, so a transfer could take place at that edge. A free event taken
-  there was never applied, and LIVE0 stayed one high until por_rst_n. Each is
-  now gated at the port with the synchronized reset, as mc_wr_valid and
-  mc_rd_ready already were with the mc_clk domain's.
-- The ring's copies of STATUS, FRAME_ERRORS and FREE_ERRORS could take the
-  counts that a held domain reset had cleared. The core_clk and meta_clk
-  snapshots are now taken only out of reset.
-- The base grade is built from the same RTL as the other two (rtl/ with
-  eco/rtl), so CTRL.raw_only is ordinary logic there too, and the metal-only
-  ECO of release 1.1 left the build. Its scripts (flow/eco_dump.py,
-  flow/eco_patch.py, flow/eco_map.tcl, flow/eco_route.tcl,
-  scripts/eco_slack.tcl, scripts/eco_slack_table.py), its patches
-  (eco/rtl.patch, eco/tb.patch), its design file (eco/design.json) and its
-  sign-off configuration (signoff/cmp_lane_eco.toml) stay in the tree and run
-  at commit 7c7f5c1 (``make eco-final`` after ``make final``). The ECO's
-  bench is now the one bench, tb/cmp_lane_tb.sv.
-- Every grade ends its scan chains on registers chosen by name
-  (SCAN_FIXED_ENDS), so the ring_clk chain ends on u_reg_ring.write_raw_only
-  in each and no crossing entry follows the placement.
-- Each grade's hand-off LEF is held to release 1.1's pin order on every edge
-  (``make lef-pins-order`` with its bad twin).
-- The flow's ECO stage reads the parasitics before the constraints
-  (3a62039), so that it times each port against the reference register that
-  sign-off chooses. The fast grade's run R23 was made with it.
-- The encode latency is counted to the mc_clk edge at which the first memory
-  write beat is taken, one core cycle later than the earlier count, which
-  stopped at the first core_clk edge with mc_wr_valid high.
-
-Not mended: a core_clk domain reset reaches mc_rd_ready only at the first
-mc_clk edge at or after the edge where the core reset acts, so the memory
-read port can still take one beat at that edge, and that beat is dropped with
-the rest of its line. Gating mc_rd_ready with the synchronized core reset
-would leave that path one core cycle where the memory port's output budget is
-1,000 ps of it, and the synchronizer and the top, where the core reset could
-be taken at an mc_clk edge instead, are locked with the specification's
-limits. The bench's check of this case (``+test=core_reset +read_stop``)
-fails, and it is kept out of the sign-off runs.
-
-Releases 1.0 to 1.4 carry all of these faults: release 1.0 (commit 4770e99,
-run R8), release 1.1 (b888c85, run R11, rebuilt as run R15), release 1.2
-(18e7c66, run R14), release 1.3 (01d15f8, run R17) and release 1.4 (523cdcc,
-run R19). Their records stay under runs/.
+Every domain reset behaves at the ports as the interface and the
+specification's Resets section give it: no port accepts a transfer while the
+logic behind it is in reset. An mc_clk domain reset drops only the write
+line that has been on the memory write port, and the core_clk domain acts
+on its reset one core cycle after mc_rd_ready has closed. core_rst_n must
+stay asserted for at least four core_clk cycles.
 
 ## Targets and results
 
-One column for each design of release 1.5. Sign-off figures come from each
+One column for each design of release 1.6. Sign-off figures come from each
 design's full sign-off run, clock figures from ``make clock-report`` on its
 final database with the extracted SPEF, the SLVT share from the flow's final
 report. The SRAMs' Liberty is typical only (with a 10% derate in the SDC),
 so paths through them and the power figures are estimates.
 
-| target | limit, base and compact / fast | base grade, R20 | fast grade, R23 | compact derivative, R22 |
+| target | limit, base and compact / fast | base grade, R24 | fast grade, R25 | compact derivative, R26 |
 |---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | FAIL, clock slew 86.2 ps at one spare register (limit 60) | PASS, 28 checks | PASS, 28 checks |
 | core_clk period | 1,000 / 900 ps | 1,000 ps | 900 ps | 1,000 ps |
 | write, read throughput | 4 cycles a line | 4.000, 4.000 | 4.000, 4.000 | 4.000, 4.000 |
 | encode, decode latency | 14, 10 cycles | 14, 8 | 14, 8 | 14, 8 |
-| cells | 100,000 ceiling | 65,319 after synthesis, 82,227 in the flow's count | 65,339 after synthesis, 82,508 in the flow's count | 65,339 after synthesis, 80,620 in the flow's count |
-| utilization | about 53%, compact about 63% | 53.2% (11,069 um2 of cells) | 53.2% (11,102 um2 of cells) | 63.2% (11,012 um2 of cells) |
+| cells | 100,000 ceiling | 65,375 after synthesis, 82,470 in the flow's count | 65,395 after synthesis, 82,011 in the flow's count | 65,395 after synthesis, 80,618 in the flow's count |
+| utilization | about 53%, compact about 63% | 53.2% (11,097 um2 of cells) | 53.1% (11,053 um2 of cells) | 63.2% (11,012 um2 of cells) |
 | die area | 48,009 um2, compact 40,800 um2 | 48,009 um2 | 48,009 um2 | 40,387 um2 |
-| setup, func mode | 0 ps | +16.4 SS, +182.0 TT, +268.9 FF | +12.0 SS, +160.9 TT, +228.2 FF | +4.3 SS, +212.4 TT, +286.9 FF |
-| hold, both modes | 0 ps (own target +5) | +24.7 SS, +17.7 TT, +8.1 FF | +23.6 SS, +15.5 TT, +8.5 FF | +14.8 SS, +7.6 TT, +0.1 FF |
-| setup, shift mode | 0 ps | +1140.9 SS | +1095.9 SS | +1219.1 SS |
-| insertion delay core_clk | 350 ps | 281.5 | 276.1 | 294.2 |
-| insertion delay mc_clk, meta_clk | 420 ps | 273.5, 288.0 | 277.7, 262.1 | 282.1, 266.2 |
-| skew in and across core, mc, meta | 80 ps | 50.2 worst (core_clk to core_clk) | 55.0 worst (core_clk to core_clk) | 55.2 worst (core_clk to core_clk) |
-| SLVT share | 25% of cells | 1.0% | 1.2% | 1.2% |
-| static IR drop | 2% a rail | VDD 1.19%, VSS 1.11% | VDD 1.45%, VSS 1.20% | VDD 1.42%, VSS 1.16% |
-| power at TT, test=workload | fast and compact at most 90.4 mW, leakage 1.41 mW | 90.4 mW, 1.405 mW of it leakage | 83.6 mW, 1.379 mW of it leakage | 75.8 mW, 1.374 mW of it leakage |
-| signal layers, wire | M1 to M7 | M2 to M7, 553,000 um | M2 to M7, 557,091 um | M2 to M7, 553,174 um |
+| setup, func mode | 0 ps | +10.0 SS, +200.6 TT, +283.7 FF | +6.3 SS, +146.8 TT, +215.7 FF | +6.5 SS, +211.3 TT, +274.8 FF |
+| hold, both modes | 0 ps (own target +5) | +22.6 SS, +16.4 TT, +5.8 FF | +27.0 SS, +16.2 TT, +8.3 FF | +21.5 SS, +15.8 TT, +7.7 FF |
+| setup, shift mode | 0 ps | +1186.9 SS | +1121.4 SS | +1125.5 SS |
+| insertion delay core_clk | 350 ps | 281.6 | 302.1 | 307.4 |
+| insertion delay mc_clk, meta_clk | 420 ps | 268.2, 256.1 | 282.4, 288.3 | 268.2, 265.5 |
+| skew in and across core, mc, meta | 80 ps | 58.5 worst (core_clk to core_clk) | 56.5 worst (core_clk to core_clk) | 62.0 worst (core_clk to core_clk) |
+| SLVT share | 25% of cells | 1.0% | 1.3% | 1.2% |
+| static IR drop | 2% a rail | VDD 1.19%, VSS 1.61% | VDD 1.27%, VSS 1.20% | VDD 1.51%, VSS 1.10% |
+| power at TT, test=workload | fast and compact at most 90.4 mW, leakage 1.41 mW | 90.4 mW, 1.405 mW of it leakage | 83.6 mW, 1.380 mW of it leakage | 76.0 mW, 1.376 mW of it leakage |
+| signal layers, wire | M1 to M7 | M2 to M7, 552,880 um | M2 to M7, 557,741 um | M2 to M7, 554,080 um |
 | routing, DRC, LVS | clean | clean (DRC in 98 windows) | clean (DRC in 98 windows) | clean (DRC in 85 windows) |
-| mutants | 85% of 30, 70% of 20 | 93.3% and 90.0% | 93.3% and 95.0% | 93.3% and 90.0% |
-| coverage | 90% lines and branches | 99.9% and 99.4% | 99.9% and 99.4% | 99.7% and 99.1% |
+| mutants | 85% of 30, 70% of 20 | 93.3% and 95.0% | 93.3% and 100% | 93.3% and 95.0% |
+| coverage | 90% lines and branches | 99.9% and 98.9% | 99.9% and 98.9% | 99.7% and 98.7% |
 
 ## Open items
 
-- mc_rd_ready at the first mc_clk edge of a core_clk domain reset (Release
-  1.5, above). The bench's check of it fails and is kept out of the sign-off
-  runs.
-- The base grade and the compact derivative were built with the ECO stage of
-  35b28b8, which timed port paths against a reference register chosen
-  before the parasitics were read. Since 3a62039 the stage reads the
-  parasitics first, so ``make signoff`` and ``make signoff-compact`` at a
-  later commit repair hold on such paths as well and give different
-  databases; neither has been run at a later commit. The compact's hold at
-  FF in shift mode is +0.1 ps, on scan_in[3] into u_enc_pack.delay_tag[1][5],
-  a path of that kind.
 - The encode latency is 14 cycles, at its limit, in every design.
-- Setup at SS is +4.3 ps in the compact derivative.
+- The base grade of release 1.6 is not signed off: run R24 failed the clock
+  slew at spare_core_clk_reg5/CLK (86.2 ps at TT against 60). The ECO
+  stage's clock buffer for such pins is on at HEAD and has not been run on
+  the base grade. No ``--release`` run was made in release 1.6.
+- Setup at SS is +6.3 ps in the fast grade and +6.5 ps in the compact
+  derivative. The base grade's VSS drop is 1.61%, which leaves 0.39% to the
+  chip grid.
+- core_rst_n must stay asserted for at least four core_clk cycles, one more
+  than the other domain resets. With three, the core_clk domain can act after
+  the pin has risen again (design review, S44).
+- A memory read beat taken at the mc_clk edge one core cycle before a
+  core_clk domain reset acts is dropped with its line, as the interface
+  states.
+- test=ring fails with ``+seed=8`` and ``+seed=9`` (4 lines used a
+  dictionary trained with sample_enable clear), on the RTL of release 1.5
+  and of release 1.6 alike. The sign-off runs use seed 1, and the cause has
+  not been found.
 - The reset checks of the ring's copies place each reset on a 20 ns grid
   measured at 1.0 ns, so at the fast grade's 0.9 ns only their pass is
   shown (verification summary, Reset checks).
@@ -143,14 +105,14 @@ so paths through them and the power figures are estimates.
   the compact's fixed chain ends far from scan_out (S38).
 - The fast grade's and the compact's register banks are not gated (16.5 mW
   estimated).
-- DRC runs on a draw of windows (98 of 486 for the base and fast grades, 85
-  of 425 for the compact). The SRAMs' Liberty is typical only, so paths
-  through them and the power figures are estimates. LVS traces metal to cell
-  pins without device extraction, since the kit has no deck.
-- Mutant survivors dict_install.sv:250, enc_lane.sv:117, sampler.sv:135 and
-  eco/rtl/reg_ring.sv:260 (verification summary).
-- The fast grade's first layout, run R21, failed sign-off on one hold path
-  (record "Reset repairs"); R23 replaced it.
+- DRC runs on a draw of windows. The SRAMs' Liberty is typical only, so
+  paths through them and the power figures are estimates. LVS traces metal
+  to cell pins without device extraction, since the kit has no deck.
+- Mutant survivors rtl/dict_install.sv:250 and rtl/enc_lane.sv:117 in every
+  design, and eco/rtl/reg_ring.sv:260 among the base grade's and the
+  compact's control mutants (verification summary).
+- The seed-2 mutant draw (``signoff run signoff/cmp_lane.toml --only mutants
+  --seed 2``) was last run on release 1.0 and not since.
 
 ## How to build
 
@@ -166,16 +128,15 @@ so paths through them and the power figures are estimates.
 - A release run is made in a clone beside the locked files, so that the lock
   check counts, with build/ linked to an empty folder, and ``make seal`` then
   makes its build folder immutable.
-- Release 1.5's databases: ``make final``, ``make GRADE=compact final``
-  on a checkout of 35b28b8 (runs R20 and R22) and ``make GRADE=fast final``
-  on a checkout of 3a62039 (run R23), at the thread counts of the record
-  "Reset repairs"; their sign-off runs, own checks and
-  views ran at later commits that change no stage's input. At HEAD the
-  three sign-off targets build all three designs with the ECO stage of
-  3a62039.
+- Release 1.6's databases are ``make final THREADS=4``, ``make GRADE=fast
+  final THREADS=4`` and ``make GRADE=compact final THREADS=4`` on checkouts
+  of ae6d7c4 (runs R24, R25 and R26). Their sign-off runs, own checks and
+  views ran at 658ca53, which changes no stage's input. At HEAD the base
+  grade's ECO stage also buffers register clock pins over 55 ps at FF, so
+  ``make signoff`` gives a database other than R24's; it has not been run.
 - An earlier release is built by the same targets on a checkout of its
-  commit (above); release 1.1 there is ``make signoff``, which includes its
-  metal-only ECO.
+  commit (Releases, below); release 1.1 there is ``make signoff``, which
+  includes its metal-only ECO.
 
 ## Building and checking
 
@@ -230,7 +191,32 @@ fast grade and the compact derivative take the same files with the gated
 SRAM wrappers of fast/rtl, held to rtl/ by fast/rtl.patch (``make
 check-fast-patch``). Most of rtl/ and eco/rtl is locked with the
 specification's limits (``signoff lock``); the port units (host_if, mc_if,
-meta_if) and reg_ring are not.
+meta_if), reg_ring, clk_rst, rst_sync and the top (eco/rtl/cmp_lane.sv) are
+not.
+
+The metal-only ECO of release 1.1, which added CTRL.raw_only on spare cells,
+is no longer part of any build: every design is built from rtl/ with
+eco/rtl. Its scripts (flow/eco_dump.py, flow/eco_patch.py, flow/eco_map.tcl,
+flow/eco_route.tcl, scripts/eco_slack.tcl, scripts/eco_slack_table.py), its
+patches (eco/rtl.patch, eco/tb.patch), its design file (eco/design.json) and
+its sign-off configuration (signoff/cmp_lane_eco.toml) stay in the tree,
+outside the build and CI, and run at commit 7c7f5c1 (``make eco-final``
+after ``make final``).
+
+## Releases
+
+Each release's records stay under runs/. Later releases mend faults that the
+earlier ones carry; the records give them.
+
+| release | content | commit | runs | record |
+|---|---|---|---|---|
+| 1.0 | base grade | 4770e99 | R8 | Closure run |
+| 1.1 | base grade with CTRL.raw_only by metal-only ECO | b888c85 | R11, rebuilt as R15 | Metal-only ECO: CTRL.raw_only |
+| 1.2 | fast grade | 18e7c66 | R14 | Fast speed grade |
+| 1.3 | fast grade with gated SRAMs | 01d15f8 | R17 | Fast grade power |
+| 1.4 | compact derivative | 523cdcc | R19 | Compact derivative |
+| 1.5 | all three designs with reset repairs | 35b28b8 (base, compact), 3a62039 (fast) | R20, R22, R23 | Reset repairs |
+| 1.6 | all three designs with the memory port reset mends (base grade not signed off) | ae6d7c4 | R24, R25, R26 | Memory port reset mends |
 
 ## Contents
 
