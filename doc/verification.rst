@@ -60,8 +60,8 @@ test=poison          invalid slot, unknown version, more than 512 bits, wrong be
                      count, raw flag on a one-beat line
 test=tracker         free errors, raw frees ignored, live counts
 test=ring            every register, frames for other lanes, back-to-back frames,
-                     counter clears, sample_enable off, ring and line traffic
-                     with scan_clk held high in functional mode
+                     counter clears, an install with sample_enable clear, ring
+                     and line traffic with scan_clk held high in functional mode
 ===================  ==========================================================
 
 Every run also checks, every cycle, the phase outputs against each other,
@@ -75,6 +75,16 @@ the core_clk domain is in reset, and the bench refuses to drive core_rst_n
 low for fewer than four core_clk edges. The encode latency is counted from the core_clk
 edge that takes a line's first host beat to the mc_clk edge at which its
 first memory write beat is taken.
+
+test=ring runs its sampler model from power-up, and the model follows
+CTRL.sample_enable. While sample_enable is clear the sampler keeps its tables
+(specification, Sampling), so the install made then must hold exactly the
+values that the lines of earlier steps gave it, and none of the training
+values. The probe compares each entry of the new version with the model. With
+a host_if that samples while sample_enable is clear, the run with ``+seed=8``
+fails with "entry 0 of version 1 holds cb282057, trained with sample_enable
+clear" among its errors.
+Seeds 1 to 20 pass on the base grade's and the fast grade's RTL of e059b59.
 
 =================================  ========  ======
 figure                             measured  limit

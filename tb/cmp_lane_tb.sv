@@ -499,6 +499,7 @@ module cmp_lane_tb;
   // Exact only while no sample can be dropped, so a test turns it on for
   // quiet stretches with sampling enabled and no install or meta reset.
   bit          sampler_model_on = 1'b0;
+  bit          sample_enable_model = 1'b1;  // CTRL.sample_enable as the core domain holds it
   longint      host_line_count = 0;
   logic [31:0] sample_value [512];
   logic [31:0] sample_count [512];
@@ -516,7 +517,7 @@ module cmp_lane_tb;
     if (host_line_count % 4 == 0) begin
       word = words[32 * int'(host_line_count[5:2]) +: 32];
       entry = {line_codec::bucket_of(word), word[10:8]};
-      if (word != 0 && sampler_model_on) begin
+      if (word != 0 && sampler_model_on && sample_enable_model) begin
         if (sample_count[entry] == 0) begin
           sample_value[entry] = word;
           sample_count[entry] = 32'd1;
@@ -1755,6 +1756,8 @@ module cmp_lane_tb;
     $display("note: install of version %0d done %0.0f ns after the wait began (%s)", version, $realtime - start, what);
   endtask
 
+  logic [31:0] probe_entries [512];
+
   // Reads every entry of the new slot through the decoder, then writes
   // each entry from every encode lane and expects index codes.
   task automatic probe_dictionary(input logic [7:0] version);
@@ -1789,6 +1792,7 @@ module cmp_lane_tb;
     for (int l = 0; l < 32; l++)
       for (int k = 0; k < 16; k++)
         entries[l * 16 + k] = learned[read_tags[l]][32*k +: 32];
+    probe_entries = entries;
     if (sampler_model_on)
       for (int entry = 0; entry < 512; entry++)
         if (entries[entry] != sample_value[entry]) begin
@@ -3359,6 +3363,8 @@ module cmp_lane_tb;
   task automatic test_ring();
     int ids [$];
     power_on();
+    sampler_model_clear();
+    sampler_model_on = 1'b1;
 
     step("every register");
     expect_register(REG_ID, EXPECTED_ID, "ID");
@@ -3436,24 +3442,30 @@ module cmp_lane_tb;
     check_counters("counters cleared");
     read_back_all("badly framed lines");
 
-    step("sample_enable clear: the install gets an empty dictionary");
+    // The sampler keeps its tables while sample_enable is clear, so the
+    // install still holds what the lines of the earlier steps gave it.
+    step("sample_enable clear: training adds nothing to the install");
     ring_write(REG_CTRL, 32'd0);
     settle_status();
+    sample_enable_model = 1'b0;
     make_pool(48);
     train(768);
     wait_write_drain("training with sampling off");
     install(8'd1, "install with sampling off");
-    index_lines_seen = 0;
+    foreach (probe_entries[entry])
+      for (int i = 0; i < pool_size; i++)
+        if (probe_entries[entry] == pool[i])
+          fail($sformatf("entry %0d of version 1 holds %h, trained with sample_enable clear", entry, pool[i]));
     write_lines(60, 1);
-    wait_write_drain("lines after an empty install");
-    if (index_lines_seen != 0)
-      fail($sformatf("%0d lines used a dictionary trained with sample_enable clear", index_lines_seen));
+    wait_write_drain("lines after an install with sampling off");
     ring_write(REG_CTRL, 32'd1);
     settle_status();
+    sample_enable_model = 1'b1;
     free_version(8'd0);
     train(768);
     wait_write_drain("training with sampling on");
     install(8'd2, "install with sampling on");
+    sampler_model_on = 1'b0;
     index_lines_seen = 0;
     write_lines(60, 1);
     wait_write_drain("lines after the trained install");
