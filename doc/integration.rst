@@ -4,26 +4,23 @@ Integration notes
 cmp_lane is one inline compression lane of a CXL memory expander, and the
 chip places four copies of it. It is a flat hard block in ASAP7, with a die
 of 267.786 x 179.280 um and a core of 263.466 x 174.960 um. It holds ten SRAM
-macros and 82,470 standard cells after routing in run R24, taps in and fill
+macros and 82,472 standard cells after routing in run R27, taps in and fill
 left out. It runs on core_clk at 1.0 GHz and makes mc_clk (500 MHz) and
 meta_clk (250 MHz) from it on the block. The host port faces west, the
 memory-controller port east and the metadata port north.
 
-Release 1.6 holds three designs of one RTL, each laid out anew from an empty
-build folder with the design of commit ae6d7c4, which carries the memory
-port reset mends: the base grade (run R24), the fast grade (run R25) and the
-compact derivative (run R26). The full sign-off runs of R25 and R26 ended in
-SIGNOFF PASS, so the fast grade and the compact derivative are signed off at
-release 1.6. The base grade is not. R24's sign-off run ended in SIGNOFF FAIL
-on its clocks check, which found 86.2 ps of clock slew at TT on the clock
-pin of one spare register (spare_core_clk_reg5) in both modes, where the
-limit is 60 ps. Its other 27 checks passed. The flow's ECO stage now puts a
-clock buffer beside such a pin in the base grade too, as in the other two
-designs, and that build has not been run. The views of each design come
-from its run's final database. Every figure below names its run, and the
-sections before Fast speed grade describe the base grade. Pin spans and
-strap counts were read from each final database with
-scripts/pins_and_straps.tcl.
+Release 1.6 holds three designs of one RTL with the memory port reset
+mends, each signed off: the base grade (run R27), the fast grade (run R25)
+and the compact derivative (run R26). R25 and R26 were laid out anew from
+an empty build folder at commit ae6d7c4. R27 is the base grade's layout of
+that commit (run R24) with the flow's ECO stage run again, which now puts a
+clock buffer beside a register clock pin over 55 ps at FF in the base grade
+as in the other two. Only the ECO stage ran, so R27 keeps R24's floorplan,
+pins, power grid and scan chains, and its clock tree but for that buffer.
+The pin spans and strap counts below were read from R24's final database
+with scripts/pins_and_straps.tcl and hold for R27. The views of each design
+come from its run's final database. Every figure below names its run, and
+the sections before Fast speed grade describe the base grade.
 
 Views
 -----
@@ -88,8 +85,8 @@ Pins
 
 Signal pins lie on M4 on the west and east edges and on M5 on the north and
 south edges. The data buses keep their bit order along the edge. The spans
-below are die coordinates from run R24's final database, and the LEF is the
-reference.
+below are die coordinates from run R24's final database, which R27 keeps,
+and the LEF is the reference.
 
 =====  =====  ======================================  ====  ====================
 edge   layer  ports                                   pins  span in run R24, um
@@ -126,7 +123,7 @@ mc_clk    238.2   258.3    268.2   420, dividing gate included
 meta_clk  211.1   234.4    256.1   420, dividing gate included
 ========  ======  =======  ======  ================================
 
-The figures are those of run R24 from ``make clock-report`` on the final
+The figures are those of run R27 from ``make clock-report`` on the final
 database with its SPEF, at SS and without the OCV derates, over every
 register and SRAM clock pin of the domain (11,118 registers and 8 SRAMs on
 core_clk, 1,475 registers on mc_clk, 610 registers and 2 SRAMs on meta_clk).
@@ -139,7 +136,7 @@ launch     capture    skew, ps   limit, ps
 =========  =========  =========  ================
 core_clk   core_clk   58.5       80
 core_clk   mc_clk     19.9       80
-core_clk   meta_clk   26.7       80
+core_clk   meta_clk   26.8       80
 mc_clk     core_clk   9.5        80
 mc_clk     mc_clk     13.2       80
 mc_clk     meta_clk   30.4       80
@@ -149,7 +146,7 @@ meta_clk   meta_clk   23.4       80
 
 The clock report (build/flow/reports/clock_report.rpt) gives the pins of
 each worst figure. The divider's rising edges were simulated on the base
-grade's RTL in run R24's own checks (``make check-divider``): every meta_clk
+grade's RTL in run R27's own checks (``make check-divider``): every meta_clk
 edge fell on an mc_clk edge and every mc_clk edge on a core_clk edge, with
 the first edges at E+2 and E+4 as below, and the check passed. Its bad case,
 a meta_clk enable decoded one count early, failed as it must.
@@ -187,7 +184,7 @@ block.
 
 scan_clk is used only in test. test_mode selects it at the core_clk and
 ring_clk muxes and opens both dividing gates and every other clock gate, so
-every register shifts on scan_clk. In run R24 sign-off measured a mean
+every register shifts on scan_clk. In run R27 sign-off measured a mean
 scan_clk arrival of 329.2 ps at the port registers at SS.
 
 Resets
@@ -270,7 +267,7 @@ phase_mc, phase_meta                        core_clk  400 ps     600 ps     east
 every port in shift mode                    scan_clk  4,000 ps   6,000 ps   all
 ==========================================  ========  =========  =========  ===========
 
-In run R24 sign-off measured the mean clock arrival at the port registers
+In run R27 sign-off measured the mean clock arrival at the port registers
 at SS as 267.6 ps for core_clk, 276.1 ps for mc_clk, 252.2 ps for
 meta_clk and 140.9 ps for ring_clk.
 
@@ -303,7 +300,7 @@ Power
 
 The supply pins are the VDD and VSS straps on M8 (horizontal) and M9
 (vertical). They are 1.6 um wide, and each 21.6 um of the block holds one
-VDD and one VSS strap 0.8 um apart. In run R24 that gave 12 VDD and 13 VSS
+VDD and one VSS strap 0.8 um apart. In run R27 that gives 12 VDD and 13 VSS
 straps on M9 and 8 of each on M8. The chip routes across the block on M8 and
 M9 in the rest of each 21.6 um, keeping the wide-metal spacing to the straps.
 
@@ -327,11 +324,11 @@ chip grid above the block may use only what the block leaves.
 rail  drop       limit     left to the levels above
 ====  =========  ========  ================================
 VDD   1.19%      2%        0.81%
-VSS   1.61%      2%        0.39%
+VSS   1.62%      2%        0.38%
 ====  =========  ========  ================================
 
-These are run R24's sign-off figures (8.33 mV on VDD, 11.30 mV on VSS),
-static, at TT with the 90.4 mW of the workload run, 58.3 mW of it in the
+These are run R27's sign-off figures (8.33 mV on VDD, 11.31 mV on VSS),
+static, at TT with the 90.5 mW of the workload run, 58.3 mW of it in the
 SRAMs. They assume an ideal supply at every M9 strap, so the chip must
 connect every one of them.
 
@@ -343,7 +340,7 @@ Each chain stays within one clock domain, so none needs a lock-up latch, and
 no chain ends on the first stage of a synchronizer.
 
 =====  ========  ================
-chain  domain    registers, R24
+chain  domain    registers, R27
 =====  ========  ================
 0      core_clk  2,223
 1      core_clk  2,224
@@ -360,19 +357,19 @@ Each chain ends on registers chosen by name (SCAN_FIXED_ENDS), so the ends
 do not follow the placement. In every grade chain 7 ends on
 u_reg_ring.write_raw_only, which the sign-off configuration names in a
 crossing entry. The scan flops have an inverted output only, so a chain with
-an odd number of registers (chains 0, 2, 5 and 7 in run R24) delivers its
+an odd number of registers (chains 0, 2, 5 and 7 in run R27) delivers its
 scan_in inverted at scan_out. Each scan_out is driven by the last register
 of its chain in every mode, so it toggles in functional operation as well.
 
 Shifting needs test_mode and scan_en high and scan_clk at up to 100 MHz.
-The longest chain needs 2,224 shifts in run R24, which is 22.2 us at
+The longest chain needs 2,224 shifts in run R27, which is 22.2 us at
 100 MHz. The shift mode SDC holds test_mode and scan_en at 1 and times every
 input and output with 4,000 ps outside the block on scan_clk, with 300 ps of
 setup uncertainty and 8 ps of hold uncertainty. The func mode SDC holds
 test_mode and scan_en at 0, so the chip must keep them low in functional
 operation.
 
-In run R24 ``make check-scan`` traced all eight chains on the final
+In run R27 ``make check-scan`` traced all eight chains on the final
 database and shifted each one in a gate-level simulation of its shift path.
 Its bad case, chain 3 with one register bypassed, failed as it must.
 
@@ -380,7 +377,7 @@ Metal-only ECO
 --------------
 
 Every grade carries the spare cells of the specification (Spare cells), and
-in release 1.6 none of them is used. Run R24's final database holds 66
+in release 1.6 none of them is used. Run R27's final database holds 66
 islands with 792 gates (66 each of AND2, AO22, AOI21, AOI22, BUF, NAND2,
 NOR2, OAI21, OR2 and TIEHI, and 132 INV), all with open outputs, and 34 spare
 registers (16 on core_clk, 4 on mc_clk, 8 on meta_clk and 6 on ring_clk).
@@ -401,7 +398,7 @@ A metal ECO on release 1.6's base grade would take the following:
   eco-final and the slack report). Their base RTL becomes the files of
   design.json, and the change becomes a new patch against those files,
   because they already carry release 1.1's change.
-- Derive the patch from run R24's routed database and give the new nets a
+- Derive the patch from run R27's final database and give the new nets a
   prefix of their own (ECO_PREFIX). The islands were sized for one gate of
   each type within about 20 um.
 - Sign off with a configuration like signoff/cmp_lane_eco.toml, whose
@@ -531,23 +528,24 @@ Estimates and open items
   is registered next to its pins.
 - The kit has no sign-off deck, so sign-off runs the flow's KLayout deck,
   and on a die of this size it checks a fifth of the windows of 10 um, drawn
-  with a weight on signal wires. Runs R24 and R25 drew 98 of 486 windows
+  with a weight on signal wires. Runs R25 and R27 drew 98 of 486 windows
   and run R26 85 of 425, each with 0 markers. Markers in the rules that
   stock blocks break too are not judged (17 or 18 rules, about 39,500 to
   47,200 markers a draw).
-- LVS was clean in runs R24, R25 and R26 without device extraction, because
+- LVS was clean in runs R25, R26 and R27 without device extraction, because
   the kit has no device deck. Sign-off held each cell's layout to its
   library's and traced the GDS's metal and vias to every cell pin. The SRAMs
   are black boxes with their LEF pins in both DRC and LVS.
-- Hold is met in both modes at every corner in run R24, and thinnest at FF
-  (+5.8 ps in both modes) on a path into a D pin, from
-  u_dec_unpack.grp_field[36] to g_dec[2].u_dec_lane.pipe_field[4].
+- Hold is met in both modes at every corner in run R27, and thinnest at FF
+  in shift mode (+8.1 ps), from the input mc_rd_data[43] to
+  u_mc_if.rdb_data[43], and +8.8 ps in func mode, from
+  u_dec_unpack.grp_field[66] to g_dec[1].u_dec_lane.pipe_field[2].
 - The hand-off SDC of each mode serves both corners, so each port's delays
   are referenced to one register clock pin per clock, the register nearest
   the domain's mean clock arrival at SS and at FF at once. Sign-off picks
   that register for each corner, so a port path in the views can differ
   from sign-off by that register's distance from the mean at a corner. In
-  run R24 every worst setup and hold figure of ``make handoff-readback``, in
+  run R27 every worst setup and hold figure of ``make handoff-readback``, in
   both modes and at both corners, came within 0.3 ps of sign-off's.
 - The flow's ECO stage repairs hold, slew and capacitance on the routed
   database and routes the changed nets again. Its detailed route once

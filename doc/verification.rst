@@ -13,9 +13,9 @@ Bench runs
 
 One bench serves the base grade, the fast grade and the compact derivative.
 Each run is named by its plusargs. All twelve pass on each design's RTL, in
-2.88 s (base), 3.02 s (fast) and 2.92 s (compact) of simulation together by
-the check's figure rtl_simulation_s, against 40 s (the full sign-off runs of
-R24, R25 and R26 at 658ca53).
+2.26 s (base, the full sign-off run of R27 at fb98a0b), 3.02 s (fast) and
+2.92 s (compact, R25 and R26 at 658ca53) of simulation together by the
+check's figure rtl_simulation_s, against 40 s.
 
 ===================  ==========================================================
 run                  what it covers
@@ -196,23 +196,24 @@ others are seen by the per-edge port check.
 Mutants and coverage
 --------------------
 
-The default draw's figures below are from run R24's sign-off run on the base
-grade at 658ca53 (runs/r24/signoff.txt). Run R26 on the compact derivative
-gave the same figures, and run R25 on the fast grade caught 28 of 30 and all
-20 in control logic. The seed-2 draw (``signoff run signoff/cmp_lane.toml
---only mutants --seed 2``) was last run at 324ae99, on release 1.0's RTL
-and bench, and not since.
+The default draw's figures below are from run R27's sign-off run on the base
+grade at fb98a0b (runs/r27/signoff.txt). Runs R24 and R26 at 658ca53 gave
+the same figures, and run R25 on the fast grade caught 28 of 30 and all 20
+in control logic. The seed-2 draw (``signoff run signoff/cmp_lane.toml
+--only mutants --seed 2 -j 5``) ran at fb98a0b on the base grade. Its four
+survivors are among those listed below for seed 2, and reg_ring.sv:289 was
+not drawn there.
 
 =========================  ==============  ==============  =====
 figure                     default draw    seed 2          bar
 =========================  ==============  ==============  =====
-mutants, all modules       28 of 30        27 of 30        26
+mutants, all modules       28 of 30        28 of 30        26
 mutants, control logic     19 of 20        18 of 20        14
 lines                      1,064 of 1,065                  90%
 branches                   465 of 470                      90%
 =========================  ==============  ==============  =====
 
-The branches left uncovered in R24 include the test_mode bypass of the core
+The branches left uncovered in R27 include the test_mode bypass of the core
 reset's mc_clk register (rtl/clk_rst.sv lines 114 and 115) and of the
 synchronizers (rtl/rst_sync.sv line 18), since no bench run sets test_mode.
 
@@ -236,7 +237,7 @@ allows, by the following reasoning. They stand as listed weaknesses. At
 at every core_clk edge gave the same trace with and without the mutant over
 the twelve runs, the one exception being ``reg_ring.sv:239``, whose newer
 status ended a status poll in test=meta_reset earlier. That comparison was
-not repeated on release 1.5.
+not repeated on releases 1.5 and 1.6.
 
 Default draw:
 
@@ -261,18 +262,20 @@ Default draw:
 
 Seed 2:
 
-- ``reg_ring.sv:289``, the meta_clk snapshot condition inverted. The status
-  register then follows the counts at every meta_clk edge but the one that
-  raises meta_ack, so the copy that the ring takes is newer than the
-  snapshot and never older. It changes while the ring samples it, which
-  matters only with the timing of a real synchronizer.
-- ``cmp_lane.sv:354``, bank_wr_req stuck at 1 in bank 3's write enable, which
-  then follows the grant alone. A grant comes two cycles after its request,
-  which is held until granted, so a grant without a request needs a
-  meta_clk domain reset that restarts the install within those two cycles.
-  The extra write goes to the slot under install, which is invalid from
-  step 2, falls in an unpacker bubble where no lookup meets it, and is
-  written again by the restarted step 3 before the slot becomes valid.
+- ``reg_ring.sv:289`` (drawn at 324ae99 only), the meta_clk snapshot
+  condition inverted. The status register then follows the counts at every
+  meta_clk edge but the one that raises meta_ack, so the copy that the ring
+  takes is newer than the snapshot and never older. It changes while the
+  ring samples it, which matters only with the timing of a real
+  synchronizer.
+- ``eco/rtl/cmp_lane.sv:359`` (line 354 at 324ae99), bank_wr_req stuck at 1
+  in bank 3's write enable, which then follows the grant alone. A grant
+  comes two cycles after its request, which is held until granted, so a
+  grant without a request needs a meta_clk domain reset that restarts the
+  install within those two cycles. The extra write goes to the slot under
+  install, which is invalid from step 2, falls in an unpacker bubble where
+  no lookup meets it, and is written again by the restarted step 3 before
+  the slot becomes valid.
 - ``enc_lane.sv:117``, bit 15 of ``upper ^ lower`` stuck at 0 in
   ``~change[position]`` in lane 3. The one-above test loses a term, so it can
   only pass more pairs. A pair that only the mutant passes shares a bucket

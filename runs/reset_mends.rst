@@ -3,8 +3,10 @@ Memory port reset mends
 
 Release 1.6 mends the two reset faults that release 1.5 left at the memory
 port, and lays out the base grade (run R24), the fast grade (run R25) and
-the compact derivative (run R26) once each with both mends. This record
-gives the faults, the mends, the bench results and the three runs.
+the compact derivative (run R26) once each with both mends. The base
+grade's sign-off failed on one clock pin, and run R27 is R24's layout with
+the ECO stage run again. This record gives the faults, the mends, the bench
+results and the four runs.
 
 Faults and mends
 ----------------
@@ -117,8 +119,8 @@ The pin is a spare register's, far from the other sinks of its leaf net.
 The fast grade and the compact derivative have buffered such pins in the
 ECO stage since release 1.2 (pins over 55 ps at FF), and the base grade had
 that step off, since its pins had passed as built. It is now on in the base
-grade too (ECO_CLOCK_SLEW_PS = 55 in flow/settings.mk). A base build with it
-has not been run, so release 1.6's base grade is not signed off.
+grade too (ECO_CLOCK_SLEW_PS = 55 in flow/settings.mk, commit 0df6302), and
+run R27 below is R24 with that step.
 
 =====================================  ==============  ==============  ==============
 figure at sign-off                     R24 base        R25 fast        R26 compact
@@ -158,17 +160,74 @@ insertion mc_clk, meta_clk     268.2, 256.1    282.4, 288.3    268.2, 265.5
 worst skew                     58.5 ps         56.5 ps         62.0 ps
 =============================  ==============  ==============  ==============
 
+Run R27: the base grade's ECO stage again
+-----------------------------------------
+
+R24's build folder was copied, up to the routed finish stage
+(7_1_finish), into the build folder of a fresh clone of 0be7e49 beside the
+locked files, and ``make final THREADS=4`` ran there. Every stage up to
+7_1_finish kept the hash of its inputs, so none ran again. The four ECO
+sessions ran with ECO_CLOCK_SLEW_PS = 55 (about 2 h 20 min, beside the
+release runs of R25 and R26). The first session found the pin and put a
+buffer before it (build/flow/logs/7_2_eco_fast_shift.log)::
+
+  clock slew  84.2 ps  spare_core_clk_reg5/CLK
+  clock buffer eco_clock_7_2_eco_fast_shift_016190 (BUFx12_ASAP7_75t_SL) before spare_core_clk_reg5/CLK
+  after the round: 1 hold endpoints under the target, worst hold 2.2 ps
+
+At sign-off the worst hold in shift mode at FF is +8.1 ps. The clone was then moved to fb98a0b (bench
+and documents only), and R27 ran its full sign-off with ``--record`` at
+``-j 10`` beside its own checks and views (runs/r27/signoff.txt,
+runs/r27/checks.txt), then its ``--release`` run (runs/r27/release.txt).
+
+=====================================  ==============  ==============
+figure at sign-off                     R24 base        R27 base
+=====================================  ==============  ==============
+verdict                                FAIL (clocks)   PASS
+worst clock slew at TT                 86.2 ps         49.9 ps
+setup at SS / TT / FF, func            +10.0 / +200.6  +9.7 / +200.8
+                                       / +283.7 ps     / +283.7 ps
+hold at SS / TT / FF, worst mode       +22.6 / +16.4   +22.6 / +16.4
+                                       / +5.8 ps       / +8.1 ps
+power at TT on the workload            90.45 mW        90.46 mW
+leakage                                1.405 mW        1.405 mW
+static IR drop, VDD / VSS              1.19 / 1.61%    1.19 / 1.62%
+wire                                   552,880 um      552,887 um
+cells after routing                    82,470          82,472
+mutants, all / control                 28/30, 19/20    28/30, 19/20
+coverage, lines / branches             99.9 / 98.9%    99.9 / 98.9%
+bench, rtl_simulation_s                2.88 s          2.26 s
+=====================================  ==============  ==============
+
+The worst clock slew is now at another spare register
+(spare_core_clk_reg13/CLK, 49.9 ps). The clock report gives the same
+insertion and skew as R24's but for core_clk to meta_clk (26.8 against 26.7
+ps), and the hand-off read-back came within 0.3 ps of sign-off (func SS
+setup +9.7 ps, FF hold +8.8 ps in func and +8.0 ps in shift mode).
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run --release`` followed each full sign-off run, in a clone
+beside the locked files whose build/ is the run's build folder, with
+runs/signoff.csv as the ``--record`` runs wrote it: R25 and R26 at 0be7e49,
+R27 at fb98a0b. Each ended in SIGNOFF PASS with 29 checks, the record check
+among them (23 figures each within 2% of runs/signoff.csv), and N/A for
+frozen, antenna, rebuilt, levels and faults (runs/r25/release.txt,
+runs/r26/release.txt, runs/r27/release.txt). The three build folders were
+made immutable after the runs.
+
 What failed or was not run
 --------------------------
 
-- R24's sign-off failed the clock slew at spare_core_clk_reg5/CLK. The
-  ECO stage's fix is on at HEAD and was not run on the base grade.
-- No ``--release`` run was made on any of the three designs, so the record
-  check of runs/signoff.csv, which ``--record`` renewed from these runs,
-  has not been run against them.
-- test=ring fails with seeds 8 and 9 on the RTL of release 1.5 and 1.6
-  alike; its cause was not looked for.
-- The seed-2 mutant draw was not run.
+- R24's sign-off failed the clock slew at spare_core_clk_reg5/CLK. R27
+  mends it on R24's routed database. R27's stages up to 7_1_finish were not
+  rebuilt from an empty folder.
+- test=ring failed with seeds 8, 9, 12, 15 and 17 of 1 to 20 on the RTL of
+  release 1.5 and 1.6 alike. The bench expected the install made with
+  sample_enable clear to be empty, but the sampler keeps the samples of
+  earlier steps (specification, Sampling). fb98a0b mends the bench. R25's
+  and R26's sign-off and release runs used the bench before it.
 - Mutant survivors: rtl/dict_install.sv:250 and rtl/enc_lane.sv:117 in all
   three designs, and eco/rtl/reg_ring.sv:260 among the control mutants of
   the base grade and the compact derivative.

@@ -4,7 +4,7 @@ Runs
 Every run of the flow that decided something, in order. WNS and TNS are
 core_clk setup at SS with 5% derates and 3% uncertainty, hold is the worst
 hold slack of any clock, both in ps. Placement runs use estimated parasitics
-and ideal clocks. The figures of runs R3, R6, R8, R11, R13 to R15 and R17 to R26 are their sign-off runs', on
+and ideal clocks. The figures of runs R3, R6, R8, R11, R13 to R15 and R17 to R27 are their sign-off runs', on
 extracted parasitics: WNS at SS in func mode, hold the worst of both modes at
 SS, TT and FF. A dash is a figure that the stage does not give.
 
@@ -41,6 +41,7 @@ R23    35b28b8  GDS, sign-off    12.0    0        8.5    0         0      11,102
 R24    e059b59  GDS, sign-off    10.0    0        5.8    0         0      11,097    53.2%
 R25    e059b59  GDS, sign-off    6.3     0        8.3    0         0      11,053    53.1%
 R26    e059b59  GDS, sign-off    6.5     0        7.7    0         0      11,012    63.2%
+R27    e059b59  GDS, sign-off    9.7     0        8.1    0         0      11,097    53.2%
 =====  =======  ===============  ======  =======  =====  ========  =====  ========  =====
 
 - P1: the first placement of the full RTL. Record "First placement".
@@ -178,8 +179,14 @@ R26    e059b59  GDS, sign-off    6.5     0        7.7    0         0      11,012
   (bench and documents only). R25 and R26 ended in SIGNOFF PASS. R24 failed
   the clock slew at one spare register's clock pin (86.2 ps at TT against
   60). R24's session of 7_4_eco_slow_shift was killed for memory and
-  started again. No ``--release`` run was made. Record "Memory port reset
-  mends".
+  started again. R25's and R26's ``--release`` runs followed at 0be7e49
+  and passed. Record "Memory port reset mends".
+- R27 is the base grade of release 1.6: R24's build folder up to the routed
+  finish stage, copied into a fresh clone of 0be7e49 beside the locked
+  files, where ``make final THREADS=4`` ran only the four ECO sessions, now
+  with ECO_CLOCK_SLEW_PS = 55. Its full sign-off run with ``--record``, own
+  checks, views and ``--release`` run followed at fb98a0b, and both sign-off
+  runs passed. Record "Memory port reset mends".
 - E8 is the leakage step tried on a copy of R14's routed database. Record
   "Fast grade power".
 - E1 to E4 are trials of the ECO stage on a copy of R3's routed database,

@@ -7,19 +7,19 @@ cmp_lane,bench_raw_only_enc_latency_cycles,14
 cmp_lane,bench_raw_only_wr_cycles_per_line,4
 cmp_lane,bench_rd_cycles_per_line,4
 cmp_lane,bench_wr_cycles_per_line,4
-cmp_lane,cell_area_um2,11096.9
+cmp_lane,cell_area_um2,11097.2
 cmp_lane,core_area_um2,46096
 cmp_lane,die_area_um2,48008.7
 cmp_lane,excepted_endpoints,248
 cmp_lane,exceptions,20
-cmp_lane,hold_slack_ns,0.005799
+cmp_lane,hold_slack_ns,0.008145
 cmp_lane,max_delays_ns,17
 cmp_lane,period_ns,1
-cmp_lane,power_mw,90.449
-cmp_lane,setup_slack_ns,0.010015
+cmp_lane,power_mw,90.4622
+cmp_lane,setup_slack_ns,0.009698
 cmp_lane,synth_cells,65375
 cmp_lane,timed_endpoints,58018
-cmp_lane,wire_length_um,552880
+cmp_lane,wire_length_um,552887
 cmp_lane_compact,bench_dec_latency_cycles,8
 cmp_lane_compact,bench_enc_latency_cycles,14
 cmp_lane_compact,bench_install_rd_hold_cycles,146

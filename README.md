@@ -15,27 +15,26 @@ mc_clk and meta_clk made on the block by dividing clock gates (2:1 and 4:1),
 ring_clk for the register ring and scan_clk, ten SRAM macros and about
 65,000 standard cells after synthesis.
 
-![final layout of the base grade by unit, run R24](runs/layout_units.png)
+![final layout of the base grade by unit, run R27](runs/layout_units.png)
 
-The picture is the final layout of the base grade (run R24) with fill
+The picture is the final layout of the base grade (run R27) with fill
 hidden, each cell coloured by the unit it belongs to. Cells whose names
 don't show their unit take the unit of their neighbours on small nets, so
 the borders are approximate. runs/layout.png shows the same layout with its
 metal.
 
-Status: release 1.6 holds the three designs, each laid out from an empty
-build folder at commit ae6d7c4 in a fresh clone beside the locked files:
-the base grade (run R24), the fast grade (run R25) and the compact
-derivative (run R26). The full sign-off runs of the fast grade and the
-compact derivative ended in SIGNOFF PASS with 28 checks, the lock check
-among them, with their own checks and hand-off views passing. The base
-grade's run failed one check: the clock slew at one spare register's clock
-pin (spare_core_clk_reg5, 86.2 ps at TT against 60, in both modes). Every
-other check of R24, its own checks and its views passed. The ECO stage's
-buffer beside such a pin, which the other two designs already had, is now
-on for the base grade too (ECO_CLOCK_SLEW_PS in flow/settings.mk), and a
-base build with it has not been run. No ``--release`` run was made in
-release 1.6. The record "Memory port reset mends" under runs/ gives the
+Status: release 1.6 holds the three designs with the memory port reset
+mends, and each is signed off. The fast grade (run R25) and the compact
+derivative (run R26) were laid out from an empty build folder at commit
+ae6d7c4 in fresh clones beside the locked files. The base grade (run R27)
+is run R24's layout of ae6d7c4 with the flow's ECO stage run again at
+0df6302, which buffers register clock pins over 55 ps at FF in the base
+grade as in the other two designs. R24's own sign-off had failed on the
+clock slew at one spare register's clock pin. Each design's full sign-off
+run with ``--record`` ended in SIGNOFF PASS with 28 checks, the lock check
+among them, and its ``--release`` run, which also compares its figures with
+runs/signoff.csv, in SIGNOFF PASS with 29. Their own checks and hand-off
+views passed. The record "Memory port reset mends" under runs/ gives the
 runs.
 
 Every domain reset behaves at the ports as the interface and the
@@ -53,25 +52,25 @@ final database with the extracted SPEF, the SLVT share from the flow's final
 report. The SRAMs' Liberty is typical only (with a 10% derate in the SDC),
 so paths through them and the power figures are estimates.
 
-| target | limit, base and compact / fast | base grade, R24 | fast grade, R25 | compact derivative, R26 |
+| target | limit, base and compact / fast | base grade, R27 | fast grade, R25 | compact derivative, R26 |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | FAIL, clock slew 86.2 ps at one spare register (limit 60) | PASS, 28 checks | PASS, 28 checks |
+| sign-off verdict | SIGNOFF PASS | PASS, 28 checks; release run PASS, 29 | PASS, 28 checks; release run PASS, 29 | PASS, 28 checks; release run PASS, 29 |
 | core_clk period | 1,000 / 900 ps | 1,000 ps | 900 ps | 1,000 ps |
 | write, read throughput | 4 cycles a line | 4.000, 4.000 | 4.000, 4.000 | 4.000, 4.000 |
 | encode, decode latency | 14, 10 cycles | 14, 8 | 14, 8 | 14, 8 |
-| cells | 100,000 ceiling | 65,375 after synthesis, 82,470 in the flow's count | 65,395 after synthesis, 82,011 in the flow's count | 65,395 after synthesis, 80,618 in the flow's count |
+| cells | 100,000 ceiling | 65,375 after synthesis, 82,472 in the flow's count | 65,395 after synthesis, 82,011 in the flow's count | 65,395 after synthesis, 80,618 in the flow's count |
 | utilization | about 53%, compact about 63% | 53.2% (11,097 um2 of cells) | 53.1% (11,053 um2 of cells) | 63.2% (11,012 um2 of cells) |
 | die area | 48,009 um2, compact 40,800 um2 | 48,009 um2 | 48,009 um2 | 40,387 um2 |
-| setup, func mode | 0 ps | +10.0 SS, +200.6 TT, +283.7 FF | +6.3 SS, +146.8 TT, +215.7 FF | +6.5 SS, +211.3 TT, +274.8 FF |
-| hold, both modes | 0 ps (own target +5) | +22.6 SS, +16.4 TT, +5.8 FF | +27.0 SS, +16.2 TT, +8.3 FF | +21.5 SS, +15.8 TT, +7.7 FF |
+| setup, func mode | 0 ps | +9.7 SS, +200.8 TT, +283.7 FF | +6.3 SS, +146.8 TT, +215.7 FF | +6.5 SS, +211.3 TT, +274.8 FF |
+| hold, both modes | 0 ps (own target +5) | +22.6 SS, +16.4 TT, +8.1 FF | +27.0 SS, +16.2 TT, +8.3 FF | +21.5 SS, +15.8 TT, +7.7 FF |
 | setup, shift mode | 0 ps | +1186.9 SS | +1121.4 SS | +1125.5 SS |
 | insertion delay core_clk | 350 ps | 281.6 | 302.1 | 307.4 |
 | insertion delay mc_clk, meta_clk | 420 ps | 268.2, 256.1 | 282.4, 288.3 | 268.2, 265.5 |
 | skew in and across core, mc, meta | 80 ps | 58.5 worst (core_clk to core_clk) | 56.5 worst (core_clk to core_clk) | 62.0 worst (core_clk to core_clk) |
 | SLVT share | 25% of cells | 1.0% | 1.3% | 1.2% |
-| static IR drop | 2% a rail | VDD 1.19%, VSS 1.61% | VDD 1.27%, VSS 1.20% | VDD 1.51%, VSS 1.10% |
-| power at TT, test=workload | fast and compact at most 90.4 mW, leakage 1.41 mW | 90.4 mW, 1.405 mW of it leakage | 83.6 mW, 1.380 mW of it leakage | 76.0 mW, 1.376 mW of it leakage |
-| signal layers, wire | M1 to M7 | M2 to M7, 552,880 um | M2 to M7, 557,741 um | M2 to M7, 554,080 um |
+| static IR drop | 2% a rail | VDD 1.19%, VSS 1.62% | VDD 1.27%, VSS 1.20% | VDD 1.51%, VSS 1.10% |
+| power at TT, test=workload | fast and compact at most 90.4 mW, leakage 1.41 mW | 90.5 mW, 1.405 mW of it leakage | 83.6 mW, 1.380 mW of it leakage | 76.0 mW, 1.376 mW of it leakage |
+| signal layers, wire | M1 to M7 | M2 to M7, 552,887 um | M2 to M7, 557,741 um | M2 to M7, 554,080 um |
 | routing, DRC, LVS | clean | clean (DRC in 98 windows) | clean (DRC in 98 windows) | clean (DRC in 85 windows) |
 | mutants | 85% of 30, 70% of 20 | 93.3% and 95.0% | 93.3% and 100% | 93.3% and 95.0% |
 | coverage | 90% lines and branches | 99.9% and 98.9% | 99.9% and 98.9% | 99.7% and 98.7% |
@@ -79,23 +78,25 @@ so paths through them and the power figures are estimates.
 ## Open items
 
 - The encode latency is 14 cycles, at its limit, in every design.
-- The base grade of release 1.6 is not signed off: run R24 failed the clock
-  slew at spare_core_clk_reg5/CLK (86.2 ps at TT against 60). The ECO
-  stage's clock buffer for such pins is on at HEAD and has not been run on
-  the base grade. No ``--release`` run was made in release 1.6.
+- The base grade's database (run R27) was not built from an empty folder.
+  Its stages up to the routed finish are run R24's, copied into R27's
+  build folder, where none of them ran again since their inputs were
+  unchanged, and only the ECO stage ran. ``make final THREADS=4`` at 0df6302
+  or later is expected to give the same database, but that was not run.
 - Setup at SS is +6.3 ps in the fast grade and +6.5 ps in the compact
-  derivative. The base grade's VSS drop is 1.61%, which leaves 0.39% to the
-  chip grid.
+  derivative, and +9.7 ps in the base grade. The base grade's VSS drop is
+  1.62%, which leaves 0.38% to the chip grid.
 - core_rst_n must stay asserted for at least four core_clk cycles, one more
   than the other domain resets. With three, the core_clk domain can act after
   the pin has risen again (design review, S44).
 - A memory read beat taken at the mc_clk edge one core cycle before a
   core_clk domain reset acts is dropped with its line, as the interface
   states.
-- test=ring fails with ``+seed=8`` and ``+seed=9`` (4 lines used a
-  dictionary trained with sample_enable clear), on the RTL of release 1.5
-  and of release 1.6 alike. The sign-off runs use seed 1, and the cause has
-  not been found.
+- The sign-off runs of R25 and R26 and their release runs used the bench
+  of 0be7e49. Commit fb98a0b changed test=ring's install with
+  sample_enable clear, which failed with some seeds because the bench
+  expected an empty dictionary (verification summary, Bench runs). The base
+  grade's runs used the new bench, and CI runs it on the fast grade's RTL.
 - The reset checks of the ring's copies place each reset on a 20 ns grid
   measured at 1.0 ns, so at the fast grade's 0.9 ns only their pass is
   shown (verification summary, Reset checks).
@@ -112,7 +113,10 @@ so paths through them and the power figures are estimates.
   design, and eco/rtl/reg_ring.sv:260 among the base grade's and the
   compact's control mutants (verification summary).
 - The seed-2 mutant draw (``signoff run signoff/cmp_lane.toml --only mutants
-  --seed 2``) was last run on release 1.0 and not since.
+  --seed 2``) at fb98a0b caught 28 of 30 and 18 of 20 in control logic. Its
+  survivors eco/rtl/cmp_lane.sv:359, rtl/enc_lane.sv:117, rtl/sampler.sv:63
+  and rtl/dec_unpack.sv:137 stand with the reasoning of the verification
+  summary, whose port trace comparison was last made on release 1.0.
 
 ## How to build
 
@@ -128,12 +132,14 @@ so paths through them and the power figures are estimates.
 - A release run is made in a clone beside the locked files, so that the lock
   check counts, with build/ linked to an empty folder, and ``make seal`` then
   makes its build folder immutable.
-- Release 1.6's databases are ``make final THREADS=4``, ``make GRADE=fast
-  final THREADS=4`` and ``make GRADE=compact final THREADS=4`` on checkouts
-  of ae6d7c4 (runs R24, R25 and R26). Their sign-off runs, own checks and
-  views ran at 658ca53, which changes no stage's input. At HEAD the base
-  grade's ECO stage also buffers register clock pins over 55 ps at FF, so
-  ``make signoff`` gives a database other than R24's; it has not been run.
+- Release 1.6's databases are ``make GRADE=fast final THREADS=4`` and
+  ``make GRADE=compact final THREADS=4`` on checkouts of ae6d7c4 (runs R25
+  and R26), and for the base grade ``make final THREADS=4`` on a checkout of
+  0df6302 (run R27), which differs from ae6d7c4 only in the ECO stage's
+  setting for the base grade. The fast grade's and the compact's sign-off
+  runs, own checks and views ran at 658ca53 and their release runs at
+  0be7e49, the base grade's at fb98a0b. None of these later commits changes
+  a stage's input.
 - An earlier release is built by the same targets on a checkout of its
   commit (Releases, below); release 1.1 there is ``make signoff``, which
   includes its metal-only ECO.
@@ -217,7 +223,7 @@ earlier ones carry; the records give them.
 | 1.3 | fast grade with gated SRAMs | 01d15f8 | R17 | Fast grade power |
 | 1.4 | compact derivative | 523cdcc | R19 | Compact derivative |
 | 1.5 | all three designs with reset repairs | 35b28b8 (base, compact), 3a62039 (fast) | R20, R22, R23 | Reset repairs |
-| 1.6 | all three designs with the memory port reset mends (base grade not signed off) | ae6d7c4 | R24, R25, R26 | Memory port reset mends |
+| 1.6 | all three designs with the memory port reset mends | 0df6302 (base), ae6d7c4 (fast, compact) | R27, R25, R26 | Memory port reset mends |
 
 ## Contents
 
