@@ -15,7 +15,10 @@ One bench serves the base grade, the fast grade and the compact derivative.
 Each run is named by its plusargs. All twelve pass on each design's RTL, in
 2.26 s (base, the full sign-off run of R27 at fb98a0b), 3.02 s (fast) and
 2.92 s (compact, R25 and R26 at 658ca53) of simulation together by the
-check's figure rtl_simulation_s, against 40 s.
+check's figure rtl_simulation_s, against 40 s. The bench ends with
+``$finish`` after BENCH PASS or BENCH FAIL, so its exit status is 0 either
+way. The sign-off reads its last line, and a script that runs the bench
+must do the same.
 
 ===================  ==========================================================
 run                  what it covers
@@ -237,7 +240,11 @@ allows, by the following reasoning. They stand as listed weaknesses. At
 at every core_clk edge gave the same trace with and without the mutant over
 the twelve runs, the one exception being ``reg_ring.sv:239``, whose newer
 status ended a status poll in test=meta_reset earlier. That comparison was
-not repeated on releases 1.5 and 1.6.
+not repeated on releases 1.5 and 1.6, but for two survivors. At fb98a0b it
+was repeated for ``sampler.sv:63`` and ``dec_unpack.sv:137`` of the seed-2
+draw on sign-off's own mutated netlist, with each mutant selected in turn,
+and all twelve traces matched the unmutated ones. The direct_new case arose
+14 times over those runs.
 
 Default draw:
 
@@ -283,16 +290,19 @@ Seed 2:
   the word's bits 14..8 zero, which puts 7 in the entry's bits 10..8. Way 7
   is not searched with CANDIDATES at 6, an entry of way k has k there or is
   zero, and a zero entry gives no such pair.
-- ``sampler.sv:63``, bit 4 of the next value of init_row inverted. The
+- ``sampler.sv:63``, bit 4 of the next value of init_row inverted, in reset
+  as well, so init_row holds 16 until por_rst_n is released. The
   initialization then writes row n for odd n and row n with bit 4 inverted
-  for even n, which is still every row once, and it ends on row 255 after
-  256 writes, so sampler_ready rises at the same edge. init_row is not used
+  for even n, which is still every row once. It ends on row 255 after 256
+  writes, so sampler_ready rises at the same edge. init_row is not used
   after that.
 - ``dec_unpack.sv:137``, direct_new stuck at 0. A second beat that arrives in
   the cycle its line starts then passes through the beat queue and reaches
   the line register one cycle later. The line's first group issues in that
   next cycle either way and reads only the first beat, since the fields of
   words 0 to 3 end below bit 256, and a cut marker still poisons that group.
+  The beat holds a queue entry for that one cycle only, while the queue
+  holds nothing else, so the queue never fills earlier.
 
 CTRL.raw_only
 -------------

@@ -116,7 +116,8 @@ so paths through them and the power figures are estimates.
   --seed 2``) at fb98a0b caught 28 of 30 and 18 of 20 in control logic. Its
   survivors eco/rtl/cmp_lane.sv:359, rtl/enc_lane.sv:117, rtl/sampler.sv:63
   and rtl/dec_unpack.sv:137 stand with the reasoning of the verification
-  summary, whose port trace comparison was last made on release 1.0.
+  summary. Its port trace comparison was made on release 1.0, and again at
+  fb98a0b for sampler.sv:63 and dec_unpack.sv:137 only.
 
 ## How to build
 
