@@ -164,11 +164,10 @@ installed ``signoff`` command, which the project needs and does not contain.
   own outline and pin order and that check's bad input). The compact
   derivative's RTL is the fast grade's, so its function checks are the fast
   grade's. ``CI_JOBS``, ``SIGNOFF_CI_CORES`` and ``SIGNOFF_CI_SIDE_CORES`` set
-  the parallelism. ``.ci/run`` on a clean clone of 658ca53 with an empty HOME
-  passed in 18 min with the default parallelism (``CI_JOBS=8``,
+  the parallelism. ``.ci/run`` on a clean clone of d299be1 with an empty HOME
+  passed in 14 min with the default parallelism (``CI_JOBS=8``,
   ``SIGNOFF_CI_CORES=6``, ``SIGNOFF_CI_SIDE_CORES=4``) on the 15 cores with
-  no other run beside it (later commits change the ECO stage's setting,
-  documents and records only).
+  no other run beside it (later commits change this README only).
 - ``make handoff`` writes the hand-off views from the final database into
   ``build/flow/handoff/`` (``build/fast/handoff/``, ``build/compact/handoff/``
   for the other designs): GDS, LEF, Liberty at SS and FF, netlists, SPEF and
